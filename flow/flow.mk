@@ -28,6 +28,7 @@ SLICE_STAMP := $(SLICE_WORK)/objects/hooks.stamp
 IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-check slice-image slice-clean slice-flow-checks slice-check-selftest
+.PHONY: slice-cts slice-route slice-final
 
 slice-synth:
 	$(SLICE_FLOW) synth
@@ -43,6 +44,23 @@ slice-floorplan: $(SLICE_STAMP)
 
 slice-place: $(SLICE_STAMP)
 	$(SLICE_FLOW) place
+
+# redo the clock tree when its hooks change
+SLICE_CTS_HOOKS := $(PROJECT_DIR)/flow/lib/macro_clocks.tcl $(PROJECT_DIR)/flow/cr_slice/pre_cts.tcl $(PROJECT_DIR)/flow/cr_slice/post_cts.tcl
+SLICE_CTS_STAMP := $(SLICE_WORK)/objects/cts_hooks.stamp
+
+$(SLICE_CTS_STAMP): $(SLICE_CTS_HOOKS) $(SLICE_STAMP)
+	$(SLICE_FLOW) clean_cts
+	touch $@
+
+slice-cts: slice-place $(SLICE_CTS_STAMP)
+	$(SLICE_FLOW) cts
+
+slice-route: slice-cts
+	$(SLICE_FLOW) route
+
+slice-final: slice-route
+	$(SLICE_FLOW) finish
 
 slice-report: slice-place
 	$(SLICE_FLOW) vars

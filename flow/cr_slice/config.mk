@@ -70,6 +70,8 @@ export CR_SCAN_MAX_LENGTH = 450
 export CR_SCAN_FIRST_PORT = 0
 
 # clock tree and repair
+export PRE_CTS_TCL = $(FLOW_DIR)/cr_slice/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cr_slice/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
