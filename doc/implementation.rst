@@ -160,3 +160,16 @@ of them on ``ring_clk``, and the top 24, so the boundary has 72. No chain mixes
 the clocks or ends on a synchronizer's first stage, and the reset
 synchronizers are the only flops left out. The first slice placement had
 chains of at most 164 flops against the limit of 450.
+
+Outside shift mode nothing samples ``scan_out``, but the path from each
+chain's last flop is still timed. The top gives these ports 100 ps outside the
+block in ``func`` and ``mbist``, because the chains of slices 2 and 3 run
+about 400 um to the west edge. The scan inputs keep 364 ps (4,000 of 10,000
+scaled to the period), since the scan flops' SI pins are timed whatever
+``scan_en`` holds.
+
+The mode pins change only while ``rst_n`` is asserted. The flow's own SDC
+therefore gives ``mbist_mode``, ``scan_en`` and ``scan_mode`` a second cycle
+at the top, where the slices' views ask for ``mbist_mode`` about 380 ps ahead
+of their clock pin. Sign-off holds these pins constant in each mode, so this
+affects repair only.

@@ -39,10 +39,11 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 0.364]
 driver = "BUFx4_ASAP7_75t_R"
 
+# Nothing samples the scan outputs outside shift mode.
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.364]
+output_ns = [0.0, 0.1]
 load_ff = 10
 
 # Stream and column ports keep their budgets in shift mode.

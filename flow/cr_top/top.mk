@@ -16,6 +16,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	OBJECTS_DIR=$(TOP_WORK)/objects
 
 .PHONY: top-synth top-floorplan top-ir-early top-place top-report top-clean
+.PHONY: top-cts top-route top-final
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -28,6 +29,15 @@ top-ir-early: top-floorplan
 
 top-place:
 	$(TOP_FLOW) place
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
 
 top-report: top-place
 	QT_QPA_PLATFORM=offscreen $(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/report_place.tcl RUN_LOG_NAME_STEM=3_7_report_place
