@@ -45,3 +45,30 @@ ci:
 
 clean:
 	rm -rf build/cr_slice build/cr_top build/signoff
+
+# every level to GDS, then the whole sign-off and the project's own checks
+SIGNOFF_FINAL_DBS = CHECKS_SLICE_DB=$(CURDIR)/build/cr_slice/results/6_final.odb \
+	CHECKS_TOP_DB=$(CURDIR)/build/cr_top/results/6_final.odb
+
+.PHONY: signoff-slice signoff-top signoff-checks
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
+
+signoff-slice: slice-final slice-views
+	signoff run signoff/cr_slice.toml -j $(JOBS) --out $(SIGNOFF_OUT)/cr_slice
+
+signoff-top: slice-views top-final
+	signoff run signoff/cr_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/cr_top
+
+signoff-checks:
+	status=0; \
+	$(MAKE) check-reset || status=1; \
+	$(MAKE) check-scan-slice check-scan-top $(SIGNOFF_FINAL_DBS) || status=1; \
+	$(MAKE) check-targets-slice check-targets-top $(SIGNOFF_FINAL_DBS) || status=1; \
+	$(MAKE) check-timing || status=1; \
+	exit $$status

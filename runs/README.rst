@@ -46,6 +46,15 @@ the cause and what followed.
      - not run
      - not run
      - +3.1% (2,558 hold buffers)
+   * - ``slice-cts-2``
+     - cr_slice
+     - clock tree on M5 estimates, BUFx12, macros on the register tree, repair
+     - +0.4
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - +1.6% (1,274 hold buffers)
    * - ``top-place-0``
      - cr_top
      - detailed placement against a placeholder slice view, hierarchical
@@ -124,6 +133,45 @@ The tree's insertion was about 390 ps and its skew about 205 ps (from an
 earlier trial on the same scripts), which caused most of the hold buffers.
 The insertion is to be shortened before routing, since the top balances its
 tree to the slices' registers.
+
+slice-cts-2
+-----------
+
+The platform estimates clock wires at 51 ohm/um, while the tree is routed on
+M4 and M5 at about 19 ohm/um, and the tree builder gave the eight macros a
+macro tree of their own, clocked ahead of the registers that they exchange
+data with. ``flow/cr_slice/pre_cts.tcl`` now sets the clock wires to M5's
+values and takes the macros' clock pins off the net, the tree is built from
+BUFx12 only, and ``flow/cr_slice/post_cts.tcl`` hangs each macro on the
+nearest leaf of the register tree before repair. At the slow corner the
+registers' clock arrivals are 363 to 412 ps, the gated column and drain
+registers 390 to 409 ps and the macros about 382 ps::
+
+    Clock net "clk_regs" for registers has 1223 sinks.
+    clknet_leaf_N_clk_regs                         n=1222 min= 363.0 max= 412.3
+    clknet_leaf_N_gen_column[N].u_column.stage_clk n= 208 min= 394.1 max= 400.6
+    [INFO RSZ-0032] Inserted 1274 hold buffers.
+
+``report_clock_latency`` prints a skew of 236 ps for this tree, but it takes
+its minimum from the fast corner and its maximum from the slow one. The
+slice's insertion of about 390 ps at SS is what the top must balance its own
+registers to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-cts-1
+     - slice-cts-2
+   * - Setup after repair (ps)
+     - -27.6
+     - +0.4
+   * - Hold buffers
+     - 2,558
+     - 1,274
+   * - Register arrivals at SS (ps)
+     - about 390 mean
+     - 363 to 412
 
 top-place-0
 -----------
