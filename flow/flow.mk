@@ -126,3 +126,10 @@ slice-views-check: $(SLICE_VIEWS)
 		--source $(SLICE_VIEW_SOURCE) --views $(SLICE_VIEWS) \
 		--rtl $(PROJECT_DIR)/rtl/cr_pkg.sv $(filter-out %/cr_pkg.sv %/cr_top.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
 		--cells $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+
+# picture of the finished slice, drawn from its GDS
+.PHONY: slice-final-image
+slice-final-image: slice-final
+	klayout -zz -r $(PROJECT_DIR)/flow/layout_image.py \
+		-rd gds_file=$(SLICE_WORK)/results/6_final.gds \
+		-rd png_file=$(SLICE_WORK)/reports/6_final.png

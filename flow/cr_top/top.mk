@@ -48,3 +48,10 @@ top-clean:
 # estimate the slack that repair reaches at placement; writes no database
 top-repair-estimate: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/repair_estimate.tcl RUN_LOG_NAME_STEM=3_8_repair_estimate
+
+# picture of the finished top, drawn from its GDS
+.PHONY: top-final-image
+top-final-image: top-final
+	klayout -zz -r $(TOP_PROJECT_DIR)/flow/layout_image.py \
+		-rd gds_file=$(TOP_WORK)/results/6_final.gds \
+		-rd png_file=$(TOP_WORK)/reports/6_final.png
