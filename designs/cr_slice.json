@@ -64,7 +64,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mbist",
+      "+test=mbist_fault",
+      "+test=layouts",
+      "+test=illegal",
+      "+test=staging",
+      "+test=parity",
+      "+test=reset_main",
+      "+test=reset_ring",
+      "+test=reset_cross",
+      "+test=gated",
+      "+test=ring"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,6 +12,47 @@ gds = "build/cr_slice/results/6_final.gds"
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]
 
+# Scan is stitched after placement; the RTL's scan outputs are tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for SDFH and stitches the chains by location"
+
+# clock domain crossings (doc/interface.rst)
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_done_q", "bist_valid_q", "u_bank_a.u_collar*.par_addr_err", "u_bank_a.u_collar*.par_data_err", "u_bank_b.u_collar*.par_addr_err", "u_bank_b.u_collar*.par_data_err", "u_node_regs.clear_toggle[0]", "u_node_regs.inject_ack", "u_node_regs.inject_request"]
+reason = "MBIST status, parity flags, clear toggles and the injection handshake, each a level into a cr_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_node_regs.u_ring_rst_clk_sync.meta"]
+reason = "the ring reset is synchronized into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_q", "u_node_regs.u_ring_rst_clk_sync.q"]
+reason = "the clk-side reset is synchronized into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bank_b.u_collar3.bist_tested", "u_bank_a.u_collar*.bist_fail", "u_bank_b.u_collar*.bist_fail"]
+to = ["u_node_regs.tested_copy", "u_node_regs.fail_copy"]
+reason = "the MBIST flags are held once done rises, and are copied on the synchronized done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node_regs.inject_select"]
+to = ["u_node_regs.inject_addr", "u_node_regs.inject_data", "u_node_regs.inject_macro"]
+reason = "the selection is held while the request is up, and is taken on the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "tied in cr_top and never changes"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cr_slice.func.sdc"]

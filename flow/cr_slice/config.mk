@@ -76,9 +76,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cr_slice/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# Repair with margins, since routing cost the first routed slice 31 ps of
+# setup and left slews up to 395 ps against the 320 ps limit at SS.
+export SETUP_SLACK_MARGIN = 30
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
+
 # run
 export SKIP_REPORT_METRICS = 1
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 7
 
 # supplies of the cells that placement added

@@ -3,6 +3,10 @@
 # hang the macros on the register tree
 cr_attach_macro_clocks clknet_leaf_*_clk_regs
 
+# split the ring_clk leaves that span the block
+source $::env(CR_FLOW_DIR)/lib/clock_leaves.tcl
+cr_split_far_sinks clknet_*ring_clk 30 BUFx12_ASAP7_75t_R
+
 # Read the constraints again, now that the port budgets can refer to the
 # built tree's mean arrival, then repair and legalize.
 set ::clock_tree_built 1
