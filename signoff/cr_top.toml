@@ -19,6 +19,13 @@ lef = "build/cr_slice/results/cr_slice.lef"
 gds = "build/cr_slice/results/6_final.gds"
 lib = { slow = "build/cr_slice/results/cr_slice_slow.lib", typical = "build/cr_slice/results/cr_slice_typical.lib", fast = "build/cr_slice/results/cr_slice_fast.lib" }
 
+# Scan is stitched after placement; the RTL's scan outputs are tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for SDFH and stitches the chains by location"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cr_top.func.sdc"]
