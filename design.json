@@ -11,11 +11,13 @@
     "rtl/cr_desc_check.sv",
     "rtl/cr_drain_ctrl.sv",
     "rtl/cr_lane_pack.sv",
+    "rtl/cr_late_pick.sv",
     "rtl/cr_linebuf.sv",
     "rtl/cr_map_gen.sv",
     "rtl/cr_mbist.sv",
     "rtl/cr_node_regs.sv",
     "rtl/cr_pass_cut.sv",
+    "rtl/cr_reg_copy.sv",
     "rtl/cr_reset_sync.sv",
     "rtl/cr_ring_node.sv",
     "rtl/cr_sched.sv",

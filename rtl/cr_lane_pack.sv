@@ -21,6 +21,8 @@ module cr_lane_pack (
   import cr_pkg::*;
 
   localparam int L = NUM_LANES;
+  localparam int ROTATE_GROUPS = 8;
+  localparam int SHIFT_GROUPS = 4;
 
   logic [3:0][255:0] beat_data;
   logic [3:0][8:0]   beat_index;
@@ -28,20 +30,21 @@ module cr_lane_pack (
   logic [8:0]        last_index;
   logic              push_follows;
   logic [1:0]        read_ptr;
-  logic [1:0]        rotate_ptr;
   logic [4:0]        shift;
+  logic [4:0]        shift_held;
   logic [1:0]        write_ptr;
   logic [1:0]        next_read;
   logic [2:0]        next_count;
-  logic [3:0][1:0]   read_choice;
-  logic [3:0][2:0]   count_choice;
-  logic [3:0][8:0]   head_choice;
-  logic [3:0][8:0]   second_choice;
-  logic [3:0]        follows_choice;
-  logic [1:0]        choice;
+  logic [3:0][23:0]  outcome;
+  logic [2:0][23:0]  flushed;
+  logic [23:0]       picked;
+  logic [8:0]        next_head;
+  logic [8:0]        next_second;
+  logic              next_follows;
 
   logic [1023:0]        ring;
-  logic [6:0]           amount;
+  logic [ROTATE_GROUPS-1:0][1:0] rotate;
+  logic [SHIFT_GROUPS-1:0][4:0]  offset;
   logic [8*(L+63)-1:0]  shift64;
   logic [8*(L+31)-1:0]  shift32;
   logic [8*(L+15)-1:0]  shift16;
@@ -51,24 +54,31 @@ module cr_lane_pack (
   logic [8*L-1:0]       shift1;
 
   // The pops arrive late, so every outcome is prepared from registers and
-  // the pops only pick one: no pop, one, two, or a flush.
-  assign choice = flush ? 2'd3 : (pop_second ? 2'd2 : (pop_head ? 2'd1 : 2'd0));
-
+  // the pops only pick one: no pop, one, two, or a flush. The flush leaves
+  // the window logic ahead of the pops, so it is applied first.
   for (genvar k = 0; k < 4; k++) begin : gen_choice
     logic [1:0] head_ptr;
     logic [1:0] second_ptr;
+    logic [2:0] count_left;
+    logic [8:0] head_index_k;
+    logic [8:0] second_index_k;
+    logic       follows_k;
 
     assign head_ptr = (k == 3) ? write_ptr : (read_ptr + 2'(k));
     assign second_ptr = head_ptr + 2'd1;
-    assign read_choice[k] = head_ptr;
-    assign count_choice[k] = ((k == 3) ? 3'd0 : (count - 3'(k))) + {2'd0, push};
-    assign head_choice[k] = (push && (head_ptr == write_ptr)) ? push_index : beat_index[head_ptr];
-    assign second_choice[k] = (push && (second_ptr == write_ptr)) ? push_index : beat_index[second_ptr];
-    assign follows_choice[k] = (push && (second_ptr == write_ptr)) ? push_follows : beat_follows[second_ptr];
+    assign count_left = ((k == 3) ? 3'd0 : (count - 3'(k))) + {2'd0, push};
+    assign head_index_k = (push && (head_ptr == write_ptr)) ? push_index : beat_index[head_ptr];
+    assign second_index_k = (push && (second_ptr == write_ptr)) ? push_index : beat_index[second_ptr];
+    assign follows_k = (push && (second_ptr == write_ptr)) ? push_follows : beat_follows[second_ptr];
+    assign outcome[k] = {head_ptr, count_left, head_index_k, second_index_k, follows_k};
   end
 
-  assign next_read = read_choice[choice];
-  assign next_count = count_choice[choice];
+  for (genvar k = 0; k < 3; k++) begin : gen_flush
+    assign flushed[k] = flush ? outcome[3] : outcome[k];
+  end
+
+  assign picked = pop_second ? flushed[2] : (pop_head ? flushed[1] : flushed[0]);
+  assign {next_read, next_count, next_head, next_second, next_follows} = picked;
 
   // queue pointers
   always_ff @(posedge clk) begin
@@ -98,56 +108,78 @@ module cr_lane_pack (
     end
   end
 
-  // The rotation keeps its own copies of the read pointer and the window
-  // start, so that their large fanout stays off the window logic. The copies
-  // need no reset, which also keeps synthesis from merging them.
+  // The rotation takes the read pointer and the window start from copies,
+  // each serving an eighth or a quarter of every shifter stage, so that no
+  // select drives more than about 100 mux bits. Each copy is a kept module,
+  // because synthesis would merge registers with equal inputs. The window
+  // start has fewer copies, because it arrives late from the window logic.
   always_ff @(posedge clk) begin
-    rotate_ptr <= next_read;
     if (shift_load) begin
       shift <= shift_next;
     end
   end
 
+  assign shift_held = shift_load ? shift_next : shift;
+
+  for (genvar g = 0; g < ROTATE_GROUPS; g++) begin : gen_rotate
+    cr_reg_copy #(
+      .WIDTH (2)
+    ) u_copy (
+      .clk (clk),
+      .d   (next_read),
+      .q   (rotate[g])
+    );
+  end
+
+  for (genvar g = 0; g < SHIFT_GROUPS; g++) begin : gen_offset
+    cr_reg_copy #(
+      .WIDTH (5)
+    ) u_copy (
+      .clk (clk),
+      .d   (shift_held),
+      .q   (offset[g])
+    );
+  end
+
   // register what the window needs of the next two head beats
   always_ff @(posedge clk) begin
-    head_index <= head_choice[choice];
-    second_index <= second_choice[choice];
-    second_follows <= follows_choice[choice];
+    head_index <= next_head;
+    second_index <= next_second;
+    second_follows <= next_follows;
   end
 
   // The queue is a ring of 128 bytes, so the head beat and the window start
   // together form one rotation amount, and the two beats need no read mux.
   assign ring = {beat_data[3], beat_data[2], beat_data[1], beat_data[0]};
-  assign amount = {rotate_ptr, shift};
 
   // Rotate largest step first, and keep only the bytes that the later steps
   // can still reach. Lanes past the window length are never captured.
   for (genvar i = 0; i < L + 63; i++) begin : gen_shift64
-    assign shift64[8*i +: 8] = amount[6] ? ring[8*((i + 64) % 128) +: 8] : ring[8*i +: 8];
+    assign shift64[8*i +: 8] = rotate[i * ROTATE_GROUPS / (L + 63)][1] ? ring[8*((i + 64) % 128) +: 8] : ring[8*i +: 8];
   end
 
   for (genvar i = 0; i < L + 31; i++) begin : gen_shift32
-    assign shift32[8*i +: 8] = amount[5] ? shift64[8*(i + 32) +: 8] : shift64[8*i +: 8];
+    assign shift32[8*i +: 8] = rotate[i * ROTATE_GROUPS / (L + 31)][0] ? shift64[8*(i + 32) +: 8] : shift64[8*i +: 8];
   end
 
   for (genvar i = 0; i < L + 15; i++) begin : gen_shift16
-    assign shift16[8*i +: 8] = amount[4] ? shift32[8*(i + 16) +: 8] : shift32[8*i +: 8];
+    assign shift16[8*i +: 8] = offset[i * SHIFT_GROUPS / (L + 15)][4] ? shift32[8*(i + 16) +: 8] : shift32[8*i +: 8];
   end
 
   for (genvar i = 0; i < L + 7; i++) begin : gen_shift8
-    assign shift8[8*i +: 8] = amount[3] ? shift16[8*(i + 8) +: 8] : shift16[8*i +: 8];
+    assign shift8[8*i +: 8] = offset[i * SHIFT_GROUPS / (L + 7)][3] ? shift16[8*(i + 8) +: 8] : shift16[8*i +: 8];
   end
 
   for (genvar i = 0; i < L + 3; i++) begin : gen_shift4
-    assign shift4[8*i +: 8] = amount[2] ? shift8[8*(i + 4) +: 8] : shift8[8*i +: 8];
+    assign shift4[8*i +: 8] = offset[i * SHIFT_GROUPS / (L + 3)][2] ? shift8[8*(i + 4) +: 8] : shift8[8*i +: 8];
   end
 
   for (genvar i = 0; i < L + 1; i++) begin : gen_shift2
-    assign shift2[8*i +: 8] = amount[1] ? shift4[8*(i + 2) +: 8] : shift4[8*i +: 8];
+    assign shift2[8*i +: 8] = offset[i * SHIFT_GROUPS / (L + 1)][1] ? shift4[8*(i + 2) +: 8] : shift4[8*i +: 8];
   end
 
   for (genvar i = 0; i < L; i++) begin : gen_shift1
-    assign shift1[8*i +: 8] = amount[0] ? shift2[8*(i + 1) +: 8] : shift2[8*i +: 8];
+    assign shift1[8*i +: 8] = offset[i * SHIFT_GROUPS / L][0] ? shift2[8*(i + 1) +: 8] : shift2[8*i +: 8];
   end
 
   assign lanes = shift1;

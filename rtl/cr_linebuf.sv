@@ -107,22 +107,31 @@ module cr_linebuf (
   logic              after_last;
   logic              head_is_data;
   logic              write_allowed;
+  logic              write_idle;
+  logic              write_fetch;
+  logic              write_through;
+  logic [7:0]        idle_addr;
+  logic [7:0]        fetch_addr;
+  logic              idle_parity;
+  logic              fetch_addr_parity;
   logic              reread;
   logic              write;
-  logic              through;
 
   // macro port
-  logic              port_ce;
-  logic              port_we;
-  logic [7:0]        port_addr;
-  logic              port_parity;
+  logic [11:0]       idle_port;
+  logic [11:0]       fetch_port;
+  logic [7:0]        port_ce;
+  logic [7:0]        port_we;
+  logic [7:0][7:0]   port_addr;
+  logic [7:0]        port_parity;
+  logic [7:0]        port_check;
   logic [7:0]        ram_ce;
   logic [7:0]        ram_we;
   logic [7:0][7:0]   ram_addr;
   logic [7:0][33:0]  ram_wdata;
   logic [7:0][33:0]  ram_rdata;
   logic [255:0]      ram_beat;
-  logic              from_ram;
+  logic [7:0]        from_ram;
   logic [255:0]      through_data;
 
   // injection
@@ -165,8 +174,11 @@ module cr_linebuf (
     end
   end
 
+  // Load the free entry every cycle and let only the pointers follow
+  // act_valid, so the late stream valid reaches four flops instead of the
+  // 514 enables of the data. A free entry holds nothing that is read.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (not_full) begin
       fifo_data[fifo_write] <= act_data;
       fifo_desc[fifo_write] <= act_desc;
     end
@@ -295,26 +307,63 @@ module cr_linebuf (
   assign after_last = after_last_q[write_q];
   assign space = space_q[write_q];
 
-  // re-read first, then a write that the staging pass cannot need later
-  assign reread = fetch_valid && fetch_written;
-  assign write_allowed = !pass_active || !fetch_pending || fetch_ahead || after_last || (fetch_valid && fetch_at_head);
-  assign write = head_is_data && space && !reread && write_allowed;
-  assign through = write && fetch_valid && fetch_at_head;
-  assign fetch_grant = reread || through;
+  // Re-read first, then a write that the staging pass cannot need later.
+  // Both outcomes of the port are prepared from registers, and the late
+  // fetch request only picks one, because it comes from the window logic
+  // and the macro pins lie on both sides of the die. With a fetch, the
+  // head is written unless the fetch is a re-read.
+  assign write_allowed = !pass_active || !fetch_pending || fetch_ahead || after_last;
+  assign write_idle = head_is_data && space && write_allowed;
+  assign write_fetch = head_is_data && space && !fetch_written;
+  assign write_through = head_is_data && space && fetch_at_head;
 
-  assign port_ce = write || reread;
-  assign port_we = write;
-  assign port_addr = write ? write_ptr[7:0] : fetch_index[7:0];
-  assign port_parity = write ? write_parity : fetch_parity;
+  // The picks are kept modules, so that synthesis cannot fold the late
+  // request back into the logic ahead of them.
+  cr_late_pick #(
+    .WIDTH (3)
+  ) u_decision (
+    .select    (fetch_valid),
+    .data_one  ({write_fetch, fetch_written || write_through, fetch_written}),
+    .data_zero ({write_idle, 2'b00}),
+    .q         ({write, fetch_grant, reread})
+  );
+
+  assign idle_addr = write_idle ? write_ptr[7:0] : fetch_index[7:0];
+  assign fetch_addr = write_fetch ? write_ptr[7:0] : fetch_index[7:0];
+  assign idle_parity = write_idle ? write_parity : fetch_parity;
+  assign fetch_addr_parity = write_fetch ? write_parity : fetch_parity;
+  assign idle_port = {write_idle, write_idle, idle_addr, idle_parity, 1'b0};
+  assign fetch_port = {write_fetch || fetch_written, write_fetch, fetch_addr, fetch_addr_parity, fetch_written};
+
+  // one pick beside each macro's collar
+  for (genvar m = 0; m < 8; m++) begin : gen_port
+    cr_late_pick #(
+      .WIDTH (12)
+    ) u_pick (
+      .select    (fetch_valid),
+      .data_one  (fetch_port),
+      .data_zero (idle_port),
+      .q         ({port_ce[m], port_we[m], port_addr[m], port_parity[m], port_check[m]})
+    );
+  end
 
   // Keep every FIFO head for one cycle. The packer takes it only after a
   // write-through, which leaves the enable off the late grant.
   always_ff @(posedge clk) begin
-    from_ram <= reread;
     through_data <= head_data;
   end
 
-  assign fetch_data = from_ram ? ram_beat : through_data;
+  // Each macro's word is picked by its own copy of the re-read flag, kept
+  // apart in synthesis, so that the flag needs no tree across the die.
+  for (genvar m = 0; m < 8; m++) begin : gen_fetch
+    cr_reg_copy u_from_ram (
+      .clk (clk),
+      .d   (reread),
+      .q   (from_ram[m])
+    );
+
+    assign fetch_data[32*m +: 32] = from_ram[m] ? ram_beat[32*m +: 32] : through_data[32*m +: 32];
+  end
 
   // arm an injection for the next write of the chosen macro
   always_ff @(posedge clk) begin
@@ -374,12 +423,12 @@ module cr_linebuf (
     .clk          (clk),
     .rst_n        (rst_n),
     .mbist_mode   (mbist_mode),
-    .func_ce      (port_ce),
-    .func_we      (port_we),
-    .func_addr    (port_addr),
-    .func_addr_parity (port_parity),
+    .func_ce      (port_ce[0]),
+    .func_we      (port_we[0]),
+    .func_addr    (port_addr[0]),
+    .func_addr_parity (port_parity[0]),
     .func_wdata   (head_data[32*0 +: 32]),
-    .func_check   (reread),
+    .func_check   (port_check[0]),
     .inject_data  (inject_data_hit[0]),
     .inject_addr  (inject_addr_hit[0]),
     .func_rdata   (ram_beat[32*0 +: 32]),
@@ -417,12 +466,12 @@ module cr_linebuf (
     .clk          (clk),
     .rst_n        (rst_n),
     .mbist_mode   (mbist_mode),
-    .func_ce      (port_ce),
-    .func_we      (port_we),
-    .func_addr    (port_addr),
-    .func_addr_parity (port_parity),
+    .func_ce      (port_ce[1]),
+    .func_we      (port_we[1]),
+    .func_addr    (port_addr[1]),
+    .func_addr_parity (port_parity[1]),
     .func_wdata   (head_data[32*1 +: 32]),
-    .func_check   (reread),
+    .func_check   (port_check[1]),
     .inject_data  (inject_data_hit[1]),
     .inject_addr  (inject_addr_hit[1]),
     .func_rdata   (ram_beat[32*1 +: 32]),
@@ -460,12 +509,12 @@ module cr_linebuf (
     .clk          (clk),
     .rst_n        (rst_n),
     .mbist_mode   (mbist_mode),
-    .func_ce      (port_ce),
-    .func_we      (port_we),
-    .func_addr    (port_addr),
-    .func_addr_parity (port_parity),
+    .func_ce      (port_ce[2]),
+    .func_we      (port_we[2]),
+    .func_addr    (port_addr[2]),
+    .func_addr_parity (port_parity[2]),
     .func_wdata   (head_data[32*2 +: 32]),
-    .func_check   (reread),
+    .func_check   (port_check[2]),
     .inject_data  (inject_data_hit[2]),
     .inject_addr  (inject_addr_hit[2]),
     .func_rdata   (ram_beat[32*2 +: 32]),
@@ -503,12 +552,12 @@ module cr_linebuf (
     .clk          (clk),
     .rst_n        (rst_n),
     .mbist_mode   (mbist_mode),
-    .func_ce      (port_ce),
-    .func_we      (port_we),
-    .func_addr    (port_addr),
-    .func_addr_parity (port_parity),
+    .func_ce      (port_ce[3]),
+    .func_we      (port_we[3]),
+    .func_addr    (port_addr[3]),
+    .func_addr_parity (port_parity[3]),
     .func_wdata   (head_data[32*3 +: 32]),
-    .func_check   (reread),
+    .func_check   (port_check[3]),
     .inject_data  (inject_data_hit[3]),
     .inject_addr  (inject_addr_hit[3]),
     .func_rdata   (ram_beat[32*3 +: 32]),
@@ -546,12 +595,12 @@ module cr_linebuf (
     .clk          (clk),
     .rst_n        (rst_n),
     .mbist_mode   (mbist_mode),
-    .func_ce      (port_ce),
-    .func_we      (port_we),
-    .func_addr    (port_addr),
-    .func_addr_parity (port_parity),
+    .func_ce      (port_ce[4]),
+    .func_we      (port_we[4]),
+    .func_addr    (port_addr[4]),
+    .func_addr_parity (port_parity[4]),
     .func_wdata   (head_data[32*4 +: 32]),
-    .func_check   (reread),
+    .func_check   (port_check[4]),
     .inject_data  (inject_data_hit[4]),
     .inject_addr  (inject_addr_hit[4]),
     .func_rdata   (ram_beat[32*4 +: 32]),
@@ -589,12 +638,12 @@ module cr_linebuf (
     .clk          (clk),
     .rst_n        (rst_n),
     .mbist_mode   (mbist_mode),
-    .func_ce      (port_ce),
-    .func_we      (port_we),
-    .func_addr    (port_addr),
-    .func_addr_parity (port_parity),
+    .func_ce      (port_ce[5]),
+    .func_we      (port_we[5]),
+    .func_addr    (port_addr[5]),
+    .func_addr_parity (port_parity[5]),
     .func_wdata   (head_data[32*5 +: 32]),
-    .func_check   (reread),
+    .func_check   (port_check[5]),
     .inject_data  (inject_data_hit[5]),
     .inject_addr  (inject_addr_hit[5]),
     .func_rdata   (ram_beat[32*5 +: 32]),
@@ -632,12 +681,12 @@ module cr_linebuf (
     .clk          (clk),
     .rst_n        (rst_n),
     .mbist_mode   (mbist_mode),
-    .func_ce      (port_ce),
-    .func_we      (port_we),
-    .func_addr    (port_addr),
-    .func_addr_parity (port_parity),
+    .func_ce      (port_ce[6]),
+    .func_we      (port_we[6]),
+    .func_addr    (port_addr[6]),
+    .func_addr_parity (port_parity[6]),
     .func_wdata   (head_data[32*6 +: 32]),
-    .func_check   (reread),
+    .func_check   (port_check[6]),
     .inject_data  (inject_data_hit[6]),
     .inject_addr  (inject_addr_hit[6]),
     .func_rdata   (ram_beat[32*6 +: 32]),
@@ -675,12 +724,12 @@ module cr_linebuf (
     .clk          (clk),
     .rst_n        (rst_n),
     .mbist_mode   (mbist_mode),
-    .func_ce      (port_ce),
-    .func_we      (port_we),
-    .func_addr    (port_addr),
-    .func_addr_parity (port_parity),
+    .func_ce      (port_ce[7]),
+    .func_we      (port_we[7]),
+    .func_addr    (port_addr[7]),
+    .func_addr_parity (port_parity[7]),
     .func_wdata   (head_data[32*7 +: 32]),
-    .func_check   (reread),
+    .func_check   (port_check[7]),
     .inject_data  (inject_data_hit[7]),
     .inject_addr  (inject_addr_hit[7]),
     .func_rdata   (ram_beat[32*7 +: 32]),

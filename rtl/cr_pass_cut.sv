@@ -155,9 +155,10 @@ module cr_pass_cut (
         base <= group_base;
       end
 
-      // finish the row-set start, high half
+      // finish the row-set start, high half, and count the rows left
       SET_STEP: begin
         set_start <= {set_start[24:14] + {10'd0, start_low[14]}, start_low[13:0]};
+        rows_left <= rows_left - {7'd0, rows};
       end
 
       // place the row set in the buffer, the base in two halves
@@ -212,16 +213,14 @@ module cr_pass_cut (
         pass_group_last <= (pass_number == pass_count) && !set_full;
       end
 
-      // step to the next pass or row set
+      // Step to the next pass. The next row-set start is added on every
+      // cycle of EMIT and the row count is stepped in SET_STEP, so that the
+      // late take only enables the pass number.
       EMIT: begin
-        if (pass_take) begin
-          if (pass_number != pass_count) begin
-            pass_number <= pass_number + 2'd1;
-          end else begin
-            rows_left <= rows_left - {7'd0, rows};
-            start_low <= {1'b0, set_start[13:0]} + {1'b0, set_bytes};
-          end
+        if (pass_take && (pass_number != pass_count)) begin
+          pass_number <= pass_number + 2'd1;
         end
+        start_low <= {1'b0, set_start[13:0]} + {1'b0, set_bytes};
       end
       default: begin
       end

@@ -26,9 +26,16 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 CR_KEEP_STAGES = u_hub_west u_hub_east u_stage0 u_stage1 u_stage2 u_stage3
 CR_KEEP_COLLARS = 0 1 2 3 4 5 6 7
+CR_KEEP_COPIES = \
+	$(foreach ram,0 1 2 3 4 5 6 7,u_linebuf.gen_fetch[$(ram)].u_from_ram) \
+	$(foreach group,0 1 2 3 4 5 6 7,u_lane_pack.gen_rotate[$(group)].u_copy) \
+	$(foreach group,0 1 2 3,u_lane_pack.gen_offset[$(group)].u_copy)
+CR_KEEP_PICKS = u_decision $(foreach ram,0 1 2 3 4 5 6 7,gen_port[$(ram)].u_pick)
 export SYNTH_KEEP_MODULES = \
 	$(foreach stage,$(CR_KEEP_STAGES),cr_bcast_stage$$cr_top.u_bcast.$(stage)) \
-	$(foreach ram,$(CR_KEEP_COLLARS),cr_collar$$cr_top.u_linebuf.u_collar$(ram))
+	$(foreach ram,$(CR_KEEP_COLLARS),cr_collar$$cr_top.u_linebuf.u_collar$(ram)) \
+	$(foreach copy,$(CR_KEEP_COPIES),cr_reg_copy$$cr_top.$(copy)) \
+	$(foreach pick,$(CR_KEEP_PICKS),cr_late_pick$$cr_top.u_linebuf.$(pick))
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/cr_top/synth_keep.tcl
 
 CR_TOP_SDC ?= $(PROJECT_DIR)/constraints/cr_top.flow.sdc
@@ -114,9 +121,19 @@ export CR_SCAN_RING_CHAINS = 1
 export CR_SCAN_MAX_LENGTH = 450
 export CR_SCAN_FIRST_PORT = 48
 
+# clock tree and repair
+export PRE_CTS_TCL = $(FLOW_DIR)/cr_top/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cr_top/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 30
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
+
 # run
 export SKIP_REPORT_METRICS = 1
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 7
 
 # supplies of the cells that placement added
