@@ -628,7 +628,10 @@ and macros aside) came to 34,559 cells at its first synthesis, against the
 planned 14,000. The lane packer takes 12,610 of them (its four-beat queue and
 the 36-lane window shifter), the broadcast registers 5,355 and the line buffer
 4,179. The planned size of the top is corrected to 35,000 cells, and about
-133,000 cells are placed in all. Above 32 lanes the stream rate of one beat a
+133,000 cells are placed in all. After the window shifter took copied select
+registers and the line buffer's port decision was prepared for both fetch
+outcomes, the top synthesized to 31,655 cells, with 9,409 in the lane packer
+(run top-place-3). Above 32 lanes the stream rate of one beat a
 cycle bounds dense staging, so 36 lanes stage contiguous rows as fast as 32 and
 take a row that straddles two beats in one window more often. The bench also
 runs at 24 and 48 lanes.

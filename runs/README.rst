@@ -9,6 +9,15 @@ the cause and what followed.
 
 .. list-table::
    :header-rows: 1
+   * - ``top-place-3``
+     - cr_top
+     - placement after the RTL changes, one setup repair (estimate)
+     - -257 before repair, +0.2 after
+     - -73,834 before, 0 after
+     - not run
+     - not run
+     - not run
+     - 4,844
 
    * - Run
      - Level
@@ -237,3 +246,47 @@ The scan outputs carry the flow SDC's scaled shift budget of 364 ps in a
 paths (-111 ps, 12% of the period) are the window shifter into the launch
 register and the stream valid into the input FIFO, which stay for the RTL
 changes named above. The top is therefore not yet within 5% of the period.
+
+top-place-3
+-----------
+
+The RTL changes named under top-place-1 and top-place-2 were made without
+changing any cycle of the specification's timelines, and all twelve bench runs
+and the 24- and 48-lane runs pass. The window shifter takes each stage's
+select from its own copy of the read pointer (eight copies) and of the window
+start (four), each copy serving about 100 mux bits. The input FIFO loads its
+free entry in every cycle in which it is not full, so ``act_valid`` reaches
+only the write flag and the count. Both outcomes of the line buffer's port
+decision, with and without a fetch, are prepared from registers, and the late
+fetch request only picks one, in kept ``cr_late_pick`` modules beside each
+collar. The pass cutter computes ``start_low`` in every cycle of its EMIT
+state. Copies are kept apart in synthesis as modules (``cr_reg_copy``).
+
+The top synthesized to 31,655 cells (34,571 before) and placed at 4,844 um2 of
+cells. Before repair the worst paths are the select copies into the launch
+register and the fetch request into the macro pins; one repair pass
+(``make top-repair-estimate``, slice views of slice-cts-1) met timing::
+
+    worst slack max -256.55
+    tns max -73833.90
+    worst slack max 0.21
+    tns max 0.00
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-repair-2
+     - top-place-3
+   * - Worst slack after one repair (ps)
+     - -178 (ports), -111 (registers)
+     - +0.2
+   * - Failing endpoints after repair
+     - 1,479
+     - 0
+   * - Cells
+     - 34,571
+     - 31,655
+
+The scan outputs met with the 100 ps budget outside shift mode. The margin is
+thin, and routing may bring back the copy-to-launch and fetch-request paths.
