@@ -9,15 +9,6 @@ the cause and what followed.
 
 .. list-table::
    :header-rows: 1
-   * - ``top-place-3``
-     - cr_top
-     - placement after the RTL changes, one setup repair (estimate)
-     - -257 before repair, +0.2 after
-     - -73,834 before, 0 after
-     - not run
-     - not run
-     - not run
-     - 4,844
 
    * - Run
      - Level
@@ -101,6 +92,15 @@ the cause and what followed.
      - not run
      - not run
      - +0.0%
+   * - ``top-place-3``
+     - cr_top
+     - placement after the RTL changes, one setup repair (estimate)
+     - -257 before repair, +0.2 after
+     - -73,834 before, 0 after
+     - not run
+     - not run
+     - not run
+     - 4,844
 
 slice-synth-lanes
 -----------------
