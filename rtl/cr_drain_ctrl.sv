@@ -86,9 +86,19 @@ module cr_drain_ctrl (
     end
   end
 
+  // Judge nothing before the first reset, since a gate-level run may start
+  // from any state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the bank states
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!row_done || (state[stage_bank] == STAGING))
         else $error("row staged into bank %0d that is not staging", stage_bank);
       assert (!stage_start || (state[stage_bank] == FREE))

@@ -248,8 +248,18 @@ module cr_slice (
   assign read_a = drain_valid_q && !drain_bank_q;
   assign read_b = drain_valid_q && drain_bank_q;
 
+  // Judge nothing before the first reset, since a gate-level run may start
+  // from any state.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (!rst_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q && reset_seen) begin
       assert (!((write_a && read_a) || (write_b && read_b)))
         else $error("staging write and drain read in bank %0d at once", write_bank);
     end
