@@ -184,9 +184,19 @@ module cr_lane_pack (
 
   assign lanes = shift1;
 
+  // Judge nothing before the first reset, since a gate-level run may start
+  // from any state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the queue bounds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!pop_second || pop_head)
         else $error("packer second pop without the head");
       assert (flush || ({2'd0, pop_head} + {2'd0, pop_second} <= count))

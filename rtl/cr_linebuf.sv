@@ -28,7 +28,7 @@ module cr_linebuf (
   input  logic [9:0]   fetch_start_index,
   input  logic [9:0]   fetch_start_last,
   input  logic [9:0]   last_index,
-  output logic         fetch_grant,
+  output logic         fetch_ready,
   output logic [255:0] fetch_data,
   input  logic [21:0]  hold_target,
 
@@ -56,19 +56,25 @@ module cr_linebuf (
 
   import cr_pkg::*;
 
+  // pointer and FIFO next states, picked by the fetch request
+  localparam int WRITE_BITS = 30;
+
   // input FIFO
-  logic [1:0][255:0] fifo_data;
   logic [1:0]        fifo_desc;
   logic              fifo_read;
   logic              fifo_write;
   logic [1:0]        fifo_count;
   logic              not_full;
   logic              take;
-  logic              pop;
   logic              head_valid;
   logic              head_desc;
   logic [255:0]      head_data;
-  logic [1:0]        left_count;
+  logic [7:0]        load;
+  logic [7:0]        load_entry;
+  logic [7:0]        read_entry;
+  logic [4:0]        fifo_next;
+  logic [4:0]        fifo_take;
+  logic [4:0]        fifo_hold;
 
   // pointers
   logic [9:0]        write_low;
@@ -116,6 +122,19 @@ module cr_linebuf (
   logic              fetch_addr_parity;
   logic              reread;
   logic              write;
+  logic              desc_pop;
+  logic [1:0]        left_fetch;
+  logic [1:0]        left_idle;
+  logic [5:0]        count_fetch;
+  logic [5:0]        count_idle;
+  logic [22:0]       write_hold;
+  logic [22:0]       write_step;
+  logic [WRITE_BITS-1:0] write_on_fetch;
+  logic [WRITE_BITS-1:0] write_on_idle;
+  logic [WRITE_BITS-1:0] write_state;
+  logic [3:0]        compare_hold;
+  logic [3:0]        compare_ask;
+  logic [3:0]        compare_state;
 
   // macro port
   logic [11:0]       idle_port;
@@ -148,7 +167,6 @@ module cr_linebuf (
   // and the late port decision never steers the 256 data bits.
   assign head_valid = (fifo_count != 2'd0);
   assign head_desc = fifo_desc[fifo_read];
-  assign head_data = fifo_data[fifo_read];
   assign head_is_data = head_valid && !head_desc;
   assign desc_valid = head_valid && head_desc;
   assign desc_fields = {head_data[111:96],
@@ -157,30 +175,62 @@ module cr_linebuf (
                         head_data[36:32],
                         head_data[24:16],
                         head_data[1:0]};
-  assign pop = (desc_valid && desc_ready) || write;
-  assign left_count = fifo_count - {1'b0, pop};
+  assign desc_pop = desc_valid && desc_ready;
+
+  // prepare the FIFO count for both port decisions and both stream cycles
+  assign left_fetch = fifo_count - {1'b0, desc_pop || write_fetch};
+  assign left_idle = fifo_count - {1'b0, desc_pop || write_idle};
+  assign count_fetch = {left_fetch + 2'd1, left_fetch == 2'd0, left_fetch, left_fetch != 2'd2};
+  assign count_idle = {left_idle + 2'd1, left_idle == 2'd0, left_idle, left_idle != 2'd2};
+
+  // The stream valid comes from an input late in the cycle, so it picks the
+  // FIFO pointers last, with the reset values folded into both inputs.
+  assign fifo_take = !rst_n ? 5'b00010
+                   : act_ready ? {write_state[6], write_state[5:4], write_state[3], !fifo_write}
+                   : {write_state[6], write_state[2:0], fifo_write};
+  assign fifo_hold = !rst_n ? 5'b00010 : {write_state[6], write_state[2:0], fifo_write};
+
+  cr_late_pick #(
+    .WIDTH (5)
+  ) u_take_pick (
+    .select    (act_valid),
+    .data_one  (fifo_take),
+    .data_zero (fifo_hold),
+    .q         (fifo_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fifo_read <= 1'b0;
-      fifo_write <= 1'b0;
-      fifo_count <= '0;
-      not_full <= 1'b1;
-    end else begin
-      fifo_read <= fifo_read ^ pop;
-      fifo_write <= fifo_write ^ take;
-      fifo_count <= left_count + {1'b0, take};
-      not_full <= (left_count + {1'b0, take}) < 2'd2;
-    end
+    {fifo_read, fifo_count, not_full, fifo_write} <= fifo_next;
   end
 
   // Load the free entry every cycle and let only the pointers follow
   // act_valid, so the late stream valid reaches four flops instead of the
-  // 514 enables of the data. A free entry holds nothing that is read.
+  // 514 enables of the data. A free entry holds nothing that is read. Each
+  // group of 32 data bits takes the load flag and both entry pointers from
+  // its own copy, kept apart in synthesis, to bound the fanout of each.
+  for (genvar m = 0; m < 8; m++) begin : gen_load
+    cr_reg_copy #(
+      .WIDTH (3)
+    ) u_copy (
+      .clk (clk),
+      .d   ({fifo_next[1:0], fifo_next[4]}),
+      .q   ({load[m], load_entry[m], read_entry[m]})
+    );
+
+    logic [1:0][31:0] entry_data;
+
+    always_ff @(posedge clk) begin
+      if (load[m]) begin
+        entry_data[load_entry[m]] <= act_data[32*m +: 32];
+      end
+    end
+
+    assign head_data[32*m +: 32] = entry_data[read_entry[m]];
+  end
+
   always_ff @(posedge clk) begin
-    if (not_full) begin
-      fifo_data[fifo_write] <= act_data;
-      fifo_desc[fifo_write] <= act_desc;
+    if (load[0]) begin
+      fifo_desc[load_entry[0]] <= act_desc;
     end
   end
 
@@ -198,6 +248,25 @@ module cr_linebuf (
   // the late write decision only selects them.
   assign plus_step = write_plus + 10'd1;
 
+  // pointers and FIFO control after no write and after a write
+  assign write_hold = {write_low, write_plus, write_parity, plus_parity, 1'b0};
+  assign write_step = {write_plus, plus_step, plus_parity, ^plus_step[7:0], write_low == 10'h3ff};
+  assign write_on_fetch = {write_fetch ? write_step : write_hold,
+                           fifo_read ^ (desc_pop || write_fetch),
+                           count_fetch};
+  assign write_on_idle = {write_idle ? write_step : write_hold,
+                          fifo_read ^ (desc_pop || write_idle),
+                          count_idle};
+
+  cr_late_pick #(
+    .WIDTH (WRITE_BITS)
+  ) u_write_pick (
+    .select    (fetch_valid),
+    .data_one  (write_on_fetch),
+    .data_zero (write_on_idle),
+    .q         (write_state)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_low <= '0;
@@ -207,13 +276,7 @@ module cr_linebuf (
       write_high <= '0;
       write_wrap <= 1'b0;
     end else begin
-      if (write) begin
-        write_low <= write_plus;
-        write_plus <= plus_step;
-        write_parity <= plus_parity;
-        plus_parity <= ^plus_step[7:0];
-      end
-      write_wrap <= write && (write_low == 10'h3ff);
+      {write_low, write_plus, write_parity, plus_parity, write_wrap} <= write_state[WRITE_BITS-1:7];
       if (write_wrap) begin
         write_high <= write_high + 12'd1;
       end
@@ -260,6 +323,9 @@ module cr_linebuf (
     logic [8:0] held_gap;
     logic       last_after;
     logic       start_last_after;
+    logic [1:0] start_pair;
+    logic [1:0] same_pair;
+    logic [1:0] step_pair;
 
     // a difference of 512 or more modulo 1024 is negative
     assign same_behind = ((fetch_index - write_next[w]) >= 10'd512);
@@ -269,24 +335,29 @@ module cr_linebuf (
     assign start_last_ahead = ((write_next[w] - fetch_start_last) < 10'd512);
     assign held_gap = write_next[w][8:0] - hold_next[8:0];
 
-    always_comb begin
-      if (fetch_start) begin
-        written_next[w] = start_behind;
-        at_head_next[w] = (fetch_start_index == write_next[w]);
-      end else if (fetch_grant) begin
-        written_next[w] = step_behind;
-        at_head_next[w] = (fetch_step_index == write_next[w]);
-      end else begin
-        written_next[w] = same_behind;
-        at_head_next[w] = (fetch_index == write_next[w]);
-      end
-    end
+    // prepare the compares with and without a grant
+    assign start_pair = {start_behind, fetch_start_index == write_next[w]};
+    assign same_pair = {same_behind, fetch_index == write_next[w]};
+    assign step_pair = {step_behind, fetch_step_index == write_next[w]};
+    assign compare_hold[2*w +: 2] = fetch_start ? start_pair : same_pair;
+    assign compare_ask[2*w +: 2] = fetch_start ? start_pair : (fetch_ready ? step_pair : same_pair);
+
+    assign {written_next[w], at_head_next[w]} = compare_state[2*w +: 2];
 
     assign last_after = last_ahead && (write_next[w] != last_index);
     assign start_last_after = start_last_ahead && (write_next[w] != fetch_start_last);
     assign after_last_next[w] = fetch_start ? start_last_after : last_after;
     assign space_next[w] = (held_gap != 9'h100);
   end
+
+  cr_late_pick #(
+    .WIDTH (4)
+  ) u_compare_pick (
+    .select    (fetch_valid),
+    .data_one  (compare_ask),
+    .data_zero (compare_hold),
+    .q         (compare_state)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -316,16 +387,17 @@ module cr_linebuf (
   assign write_idle = head_is_data && space && write_allowed;
   assign write_fetch = head_is_data && space && !fetch_written;
   assign write_through = head_is_data && space && fetch_at_head;
+  assign fetch_ready = fetch_written || write_through;
 
   // The picks are kept modules, so that synthesis cannot fold the late
   // request back into the logic ahead of them.
   cr_late_pick #(
-    .WIDTH (3)
+    .WIDTH (2)
   ) u_decision (
     .select    (fetch_valid),
-    .data_one  ({write_fetch, fetch_written || write_through, fetch_written}),
-    .data_zero ({write_idle, 2'b00}),
-    .q         ({write, fetch_grant, reread})
+    .data_one  ({write_fetch, fetch_written}),
+    .data_zero ({write_idle, 1'b0}),
+    .q         ({write, reread})
   );
 
   assign idle_addr = write_idle ? write_ptr[7:0] : fetch_index[7:0];
@@ -396,8 +468,18 @@ module cr_linebuf (
   // check the hold rule
   assign hold_margin = fetch_index - hold_ptr;
 
+  // Judge nothing before the first reset, since a gate-level run may start
+  // from any state.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!write || (held != 9'h100))
         else $error("line-buffer write over a held beat");
       assert (!fetch_pending || (fetch_written == ((fetch_index - write_ptr[9:0]) >= 10'd512)))

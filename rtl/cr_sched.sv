@@ -21,7 +21,7 @@ module cr_sched (
   output logic [9:0]   fetch_start_index,
   output logic [9:0]   fetch_start_last,
   output logic [9:0]   last_index,
-  input  logic         fetch_grant,
+  input  logic         fetch_ready,
   output logic [21:0]  hold_target,
 
   // lane packer
@@ -275,7 +275,7 @@ module cr_sched (
     .fetch_step_index  (fetch_step_index),
     .fetch_parity      (fetch_parity),
     .last_index        (last_index),
-    .fetch_grant       (fetch_grant),
+    .fetch_ready       (fetch_ready),
     .hold_target       (hold_target),
     .pack_count        (pack_count),
     .head_index        (head_index),

@@ -43,7 +43,7 @@ module cr_stage_seq (
   output logic [9:0]  fetch_step_index,
   output logic        fetch_parity,
   output logic [9:0]  last_index,
-  input  logic        fetch_grant,
+  input  logic        fetch_ready,
   output logic [21:0] hold_target,
 
   // lane packer
@@ -127,6 +127,14 @@ module cr_stage_seq (
   logic [7:0]  fetch_rows;
   logic        fetched;
   logic        fetch_jump;
+  logic        fetch_last;
+
+  // fetch next states, flags first
+  localparam int FETCH_BITS = 101;
+  logic [FETCH_BITS-1:0] fetch_hold;
+  logic [FETCH_BITS-1:0] fetch_step;
+  logic [FETCH_BITS-1:0] fetch_ask;
+  logic [FETCH_BITS-1:0] fetch_state;
 
   // window terms
   logic        start;
@@ -140,6 +148,13 @@ module cr_stage_seq (
   logic [6:0]  room_next;
   logic [6:0]  room_after;
   logic [6:0]  room_new;
+  logic [1:0]  pops_new;
+  logic [1:0]  pops_one_one;
+  logic [1:0]  pops_one_two;
+  logic [1:0]  pops_both;
+  logic [1:0]  pops_reach_one;
+  logic [1:0]  pops_reach_two;
+  logic [1:0]  pops_jump;
   logic [6:0]  len_one_after_one;
   logic [6:0]  len_two_after_one;
   logic [6:0]  len_one_after_two;
@@ -191,7 +206,10 @@ module cr_stage_seq (
   logic [1:0]  pops_open;
   logic [1:0]  pops_pair;
   logic [1:0]  pops_bound;
-  logic [3:0]  queue_need;
+  logic [3:0]  queue_base;
+  logic        pop_one;
+  logic        pop_two;
+  logic [1:0]  pops_ready;
   logic [21:0] hold_next;
   logic        group_done;
   logic [9:0]  step_low;
@@ -214,6 +232,12 @@ module cr_stage_seq (
   // window lengths for a given room, kept in registers beside the room
   function automatic logic [6:0] lanes_within(input logic [6:0] space);
     return (LANES < space) ? LANES : space;
+  endfunction
+
+  // head-beat pops that the fetch credit may count
+  function automatic logic [1:0] pops_at(input logic [9:0] distance, input logic [6:0] space);
+    return {(LANES >= space + 7'd32) && (distance >= {3'd0, space + 7'd32}),
+            (LANES >= space) && (distance >= {3'd0, space})};
   endfunction
 
   // start a pass once the previous one has staged, its map is in and its bank is free
@@ -319,11 +343,20 @@ module cr_stage_seq (
   assign len_two_after_two = lanes_within(room_two_new + 7'd32);
   assign room_after = 7'd32 - {2'd0, after_start[4:0]};
 
+  // credit pops for every candidate position
+  assign pops_one_one = pops_at(after_next_one, room_one_new);
+  assign pops_one_two = pops_at(after_next_two, room_two_new);
+  assign pops_both = pops_at(stride_two, room_after);
+  assign pops_reach_one = pops_at(after_stride_one, room_one_new);
+  assign pops_reach_two = pops_at(after_stride_two, room_two_new);
+  assign pops_jump = pops_at(stride_two, room_next);
+
   // move the need pointer to the first needed byte not yet captured
   always_comb begin
     if (!row_complete) begin
       need_new = second_ok ? end_two : end_one;
       room_new = second_ok ? room_two_new : room_one_new;
+      pops_new = second_ok ? pops_one_two : pops_one_one;
       len_one_new = second_ok ? len_one_after_two : len_one_after_one;
       len_two_new = second_ok ? len_two_after_two : len_two_after_one;
       to_next_new = second_ok ? to_next_two : to_next_one;
@@ -335,6 +368,7 @@ module cr_stage_seq (
     end else if (both) begin
       need_new = after_start;
       room_new = room_after;
+      pops_new = pops_both;
       len_one_new = lanes_within(room_after);
       len_two_new = lanes_within(room_after + 7'd32);
       to_next_new = stride;
@@ -346,6 +380,7 @@ module cr_stage_seq (
     end else if (reaches_next) begin
       need_new = second_ok ? end_two : end_one;
       room_new = second_ok ? room_two_new : room_one_new;
+      pops_new = second_ok ? pops_reach_two : pops_reach_one;
       len_one_new = second_ok ? len_one_after_two : len_one_after_one;
       len_two_new = second_ok ? len_two_after_two : len_two_after_one;
       to_next_new = 9'(second_ok ? after_next_two : after_next_one);
@@ -357,6 +392,7 @@ module cr_stage_seq (
     end else begin
       need_new = next_start;
       room_new = room_next;
+      pops_new = pops_jump;
       len_one_new = lanes_within(room_next);
       len_two_new = lanes_within(room_next + 7'd32);
       to_next_new = stride;
@@ -386,6 +422,7 @@ module cr_stage_seq (
       room <= 7'd32 - {2'd0, pass_first[4:0]};
       len_one <= lanes_within(7'd32 - {2'd0, pass_first[4:0]});
       len_two <= lanes_within(7'd64 - {2'd0, pass_first[4:0]});
+      pops_ready <= pops_at({pass_stride, 1'b0}, 7'd32 - {2'd0, pass_first[4:0]});
       to_next <= pass_stride;
       row_rest <= pass_width;
       next_end <= {1'b0, pass_stride} + {1'b0, pass_width};
@@ -402,6 +439,7 @@ module cr_stage_seq (
       room <= room_new;
       len_one <= len_one_new;
       len_two <= len_two_new;
+      pops_ready <= pops_new;
       to_next <= to_next_new;
       row_rest <= row_rest_new;
       next_end <= next_end_new;
@@ -458,64 +496,89 @@ module cr_stage_seq (
   assign pops_open = {1'b0, LANES >= room} + {1'b0, LANES >= room_two};
   assign pops_pair = {1'b0, after_next >= {3'd0, room}} + {1'b0, after_next >= {3'd0, room_two}};
   assign pops_bound = !window_sure ? 2'd0 : ((pops_open < pops_pair) ? pops_open : pops_pair);
-  assign queue_need = {1'b0, pack_count} + {3'd0, fetched} - {2'd0, pops_bound};
   assign fetch_pending = fetch_on;
-  assign fetch_valid = fetch_on && (queue_need <= 4'd3);
+
+  // Compare the queue with each possible pop count in parallel, since the
+  // request is the latest signal of the fetch loop. The pop flags are kept
+  // in registers beside the room.
+  assign queue_base = {1'b0, pack_count} + {3'd0, fetched};
+  assign pop_one = pops_ready[0];
+  assign pop_two = pops_ready[1];
+  assign fetch_valid = fetch_on && ((queue_base <= 4'd3)
+                                    || (window_sure && pop_one && (queue_base <= 4'd4))
+                                    || (window_sure && pop_two && (queue_base <= 4'd5)));
   assign pass_active = active;
+
+  // The line buffer grants a requested fetch when fetch_ready is set. Both
+  // next states of the fetch registers are prepared from registers, and the
+  // late request only picks one in a kept module beside the registers, so
+  // the grant never makes the round trip to the line buffer. A start and a
+  // grant never meet, but the start still wins as before.
+  assign fetch_jump = (candidate == fetch_end) && !dense;
+  assign fetch_step_index = fetch_jump ? jump_index : index_plus;
+  assign fetch_last = (candidate == fetch_end) && (dense || (fetch_rows == 8'd0));
+
+  // hold or load at a start
+  always_comb begin
+    fetch_hold = {fetch_on, 1'b0, fetch_index, index_plus, fetch_parity, candidate,
+                  fetch_end, fetch_next, fetch_after, jump_index, fetch_next_end, fetch_rows};
+    if (start) begin
+      fetch_hold = {1'b1, 1'b0, pass_first_index, pass_first_index + 10'd1,
+                    ^pass_first_index[7:0], pass_first[13:5],
+                    pass_dense ? pass_last_beat : pass_row_end_beat,
+                    pass_next_first, split_sum(pass_next_first, {5'd0, pass_stride}),
+                    10'(split_sum({4'd0, pass_set_base[9:0]}, {5'd0, pass_next_first[13:5]})),
+                    pass_next_end, 8'(pass_rows - 9'd1)};
+    end
+  end
+
+  // step after a grant
+  always_comb begin
+    fetch_step = {fetch_on && !fetch_last, 1'b1, fetch_step_index, fetch_step_index + 10'd1,
+                  ^fetch_step_index[7:0], candidate + 9'd1,
+                  fetch_end, fetch_next, fetch_after, jump_index, fetch_next_end, fetch_rows};
+    if (fetch_jump) begin
+      fetch_step = {fetch_on && !fetch_last, 1'b1, fetch_step_index, fetch_step_index + 10'd1,
+                    ^fetch_step_index[7:0], fetch_next[13:5],
+                    fetch_next_end[13:5], fetch_after, split_sum(fetch_after, {5'd0, stride}),
+                    10'(split_sum({4'd0, set_base[9:0]}, {5'd0, fetch_after[13:5]})),
+                    split_sum(fetch_next_end, {5'd0, stride}), fetch_rows - 8'd1};
+    end
+  end
+
+  // the grant flag follows the grant even at a start
+  always_comb begin
+    fetch_ask = (fetch_ready && !start) ? fetch_step : fetch_hold;
+    fetch_ask[FETCH_BITS-2] = fetch_ready;
+  end
+
+  cr_late_pick #(
+    .WIDTH (FETCH_BITS)
+  ) u_fetch_pick (
+    .select    (fetch_valid),
+    .data_one  (fetch_ask),
+    .data_zero (fetch_hold),
+    .q         (fetch_state)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_on <= 1'b0;
       fetched <= 1'b0;
     end else begin
-      fetched <= fetch_grant;
-      if (start) begin
-        fetch_on <= 1'b1;
-      end else if (fetch_grant && (candidate == fetch_end) && (dense || (fetch_rows == 8'd0))) begin
-        fetch_on <= 1'b0;
-      end
+      fetch_on <= fetch_state[FETCH_BITS-1];
+      fetched <= fetch_state[FETCH_BITS-2];
     end
   end
 
-  // The next fetch index, its successor, the first beat of the next row and
-  // the address parity are kept in registers, so the line buffer's compares
-  // start from a register choice.
+  // The packer reads the index only with a push, so it follows every cycle.
   always_ff @(posedge clk) begin
-    if (start) begin
-      candidate <= pass_first[13:5];
-      fetch_index <= pass_first_index;
-      index_plus <= pass_first_index + 10'd1;
-      fetch_parity <= ^pass_first_index[7:0];
-      jump_index <= 10'(split_sum({4'd0, pass_set_base[9:0]}, {5'd0, pass_next_first[13:5]}));
-      fetch_end <= pass_dense ? pass_last_beat : pass_row_end_beat;
-      fetch_next <= pass_next_first;
-      fetch_after <= split_sum(pass_next_first, {5'd0, pass_stride});
-      fetch_next_end <= pass_next_end;
-      fetch_rows <= 8'(pass_rows - 9'd1);
-    end else if (fetch_grant) begin
-      pack_index <= candidate;
-      fetch_index <= fetch_step_index;
-      index_plus <= fetch_step_index + 10'd1;
-      fetch_parity <= ^fetch_step_index[7:0];
-      if (fetch_jump) begin
-        candidate <= fetch_next[13:5];
-        fetch_end <= fetch_next_end[13:5];
-        fetch_next <= fetch_after;
-        fetch_after <= split_sum(fetch_after, {5'd0, stride});
-        jump_index <= 10'(split_sum({4'd0, set_base[9:0]}, {5'd0, fetch_after[13:5]}));
-        fetch_next_end <= split_sum(fetch_next_end, {5'd0, stride});
-        fetch_rows <= fetch_rows - 8'd1;
-      end else begin
-        candidate <= candidate + 9'd1;
-      end
-    end
+    pack_index <= candidate;
+    {fetch_index, index_plus, fetch_parity, candidate, fetch_end, fetch_next,
+     fetch_after, jump_index, fetch_next_end, fetch_rows} <= fetch_state[FETCH_BITS-3:0];
   end
 
   assign pack_push = fetched;
-
-  // index of the beat that follows a granted fetch
-  assign fetch_jump = (candidate == fetch_end) && !dense;
-  assign fetch_step_index = fetch_jump ? jump_index : index_plus;
 
   // Hold the whole row set until its last pass, which releases the beats it
   // has staged past. The last pass of a group releases up to the group end.
@@ -558,8 +621,18 @@ module cr_stage_seq (
   // check the staging invariants
   assign hold_move = hold_next - hold_target;
 
+  // Judge nothing before the first reset, since a gate-level run may start
+  // from any state.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(present && done_only))
         else $error("window presented in a row-done-only cycle");
       assert (!active || (room == 7'd32 - {2'd0, offset}))
@@ -584,6 +657,10 @@ module cr_stage_seq (
         else $error("registered next row start out of step");
       assert (hold_move < 22'h200000)
         else $error("hold pointer moved back");
+      assert (!active || (pops_ready == pops_at(after_next, room)))
+        else $error("registered pop flags out of step with the room");
+      assert (fetch_valid == (fetch_on && ((queue_base - {2'd0, pops_bound}) <= 4'd3)))
+        else $error("fetch request out of step with the packer credit");
       assert (pack_flush || (({1'b0, pack_pop_head} + {1'b0, pack_pop_second}) >= pops_bound))
         else $error("packer credit counted a pop that did not happen");
     end

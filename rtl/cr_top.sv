@@ -62,7 +62,7 @@ module cr_top (
   logic [9:0]        fetch_start_index;
   logic [9:0]        fetch_start_last;
   logic [9:0]        last_index;
-  logic              fetch_grant;
+  logic              fetch_ready;
   logic [255:0]      fetch_data;
   logic [21:0]       hold_target;
 
@@ -148,7 +148,7 @@ module cr_top (
     .fetch_start_index (fetch_start_index),
     .fetch_start_last (fetch_start_last),
     .last_index     (last_index),
-    .fetch_grant    (fetch_grant),
+    .fetch_ready    (fetch_ready),
     .fetch_data     (fetch_data),
     .hold_target    (hold_target),
     .par_clear      (par_clear),
@@ -188,7 +188,7 @@ module cr_top (
     .fetch_start_index (fetch_start_index),
     .fetch_start_last (fetch_start_last),
     .last_index    (last_index),
-    .fetch_grant   (fetch_grant),
+    .fetch_ready   (fetch_ready),
     .hold_target   (hold_target),
     .pack_count    (pack_count),
     .head_index    (head_index),

@@ -28,14 +28,17 @@ CR_KEEP_STAGES = u_hub_west u_hub_east u_stage0 u_stage1 u_stage2 u_stage3
 CR_KEEP_COLLARS = 0 1 2 3 4 5 6 7
 CR_KEEP_COPIES = \
 	$(foreach ram,0 1 2 3 4 5 6 7,u_linebuf.gen_fetch[$(ram)].u_from_ram) \
+	$(foreach group,0 1 2 3 4 5 6 7,u_linebuf.gen_load[$(group)].u_copy) \
 	$(foreach group,0 1 2 3 4 5 6 7,u_lane_pack.gen_rotate[$(group)].u_copy) \
 	$(foreach group,0 1 2 3,u_lane_pack.gen_offset[$(group)].u_copy)
-CR_KEEP_PICKS = u_decision $(foreach ram,0 1 2 3 4 5 6 7,gen_port[$(ram)].u_pick)
+CR_KEEP_PICKS = u_linebuf.u_decision u_linebuf.u_write_pick u_linebuf.u_take_pick u_linebuf.u_compare_pick \
+	$(foreach ram,0 1 2 3 4 5 6 7,u_linebuf.gen_port[$(ram)].u_pick) \
+	u_sched.u_stage_seq.u_fetch_pick
 export SYNTH_KEEP_MODULES = \
 	$(foreach stage,$(CR_KEEP_STAGES),cr_bcast_stage$$cr_top.u_bcast.$(stage)) \
 	$(foreach ram,$(CR_KEEP_COLLARS),cr_collar$$cr_top.u_linebuf.u_collar$(ram)) \
 	$(foreach copy,$(CR_KEEP_COPIES),cr_reg_copy$$cr_top.$(copy)) \
-	$(foreach pick,$(CR_KEEP_PICKS),cr_late_pick$$cr_top.u_linebuf.$(pick))
+	$(foreach pick,$(CR_KEEP_PICKS),cr_late_pick$$cr_top.$(pick))
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/cr_top/synth_keep.tcl
 
 CR_TOP_SDC ?= $(PROJECT_DIR)/constraints/cr_top.flow.sdc
@@ -75,7 +78,7 @@ export CR_WEST_MARGIN = 15.12
 export CR_EAST_MARGIN = 4.80
 export CR_SLICE_CHANNEL = 10.08
 export CR_NORTH_STRIP = 1.62
-export CR_SOUTH_STRIP = 60.48
+export CR_SOUTH_STRIP = 75.60
 export CR_RAM_CHANNEL = 8.64
 export CR_RAM_Y = 6.48
 CR_SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(CR_SLICE_LEF) 2>/dev/null)
@@ -92,6 +95,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 0
+export FASTROUTE_TCL = $(FLOW_DIR)/cr_top/fastroute.tcl
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/cr_top/pdn.tcl
