@@ -136,8 +136,10 @@ for {set west_ram 0} {$west_ram < 8} {incr west_ram 2} {
     [list u_linebuf/u_collar$west_ram u_linebuf/u_collar$east_ram]
 }
 
-# under-slice registers below each broadcast pin field
-set band 10.0
+# Under-slice registers below each broadcast pin field. The bands are tall
+# enough that the broadcast buses can spread over the strip's horizontal
+# tracks (top-route-3 overflowed in a 12 um band).
+set band 20.0
 foreach slice {0 1 2 3} {
   lassign $field($slice) low high
   cr_guide stage$slice [list [list [expr {$low - 2.0}] [expr {$strip_top - $band}] \
@@ -151,9 +153,9 @@ foreach {group hub} {0 west 1 east} {
 }
 
 # launch register, scheduler and lane packer at the centre
-cr_guide launch [list [list [expr {$centre - 22.0}] [expr {$strip_top - 12.0}] \
+cr_guide launch [list [list [expr {$centre - 22.0}] [expr {$strip_top - 24.0}] \
   [expr {$centre + 22.0}] [expr {$strip_top - $gap}]]] [list u_bcast/u_launch]
-set centre_top [expr {$strip_top - 12.0}]
+set centre_top [expr {$strip_top - 24.0}]
 cr_guide centre [list [list [expr {$centre - 75.0}] $core_y0 [expr {$centre + 75.0}] $centre_top]] \
   [list u_sched u_lane_pack]
 
