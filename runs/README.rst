@@ -55,6 +55,24 @@ the cause and what followed.
      - not run
      - not run
      - +1.6% (1,274 hold buffers)
+   * - ``slice-route-1``
+     - cr_slice
+     - routed and finished (GDS), sign-off run
+     - -29.1 (sign-off, SS)
+     - -280 (32 endpoints)
+     - +7.0 (sign-off)
+     - 0
+     - 0 (router)
+     - 3,027
+   * - ``slice-route-3``
+     - cr_slice
+     - as slice-route-1 with repair margins, split ring_clk leaves, M5 straps at 2.7 um
+     - -4.9 (sign-off, SS)
+     - -12.6 (3 endpoints)
+     - +0.1 (sign-off)
+     - 0
+     - 0 (router)
+     - 3,070
    * - ``top-place-0``
      - cr_top
      - detailed placement against a placeholder slice view, hierarchical
@@ -101,6 +119,15 @@ the cause and what followed.
      - not run
      - not run
      - 4,844
+   * - ``top-route-3``
+     - cr_top
+     - clock tree and global routing of top-place-3, stopped
+     - -53.7 (after the tree's repair)
+     - -2,612
+     - +10.0
+     - 8,883 cells over (stopped)
+     - not run
+     - 4,844 (placement)
 
 slice-synth-lanes
 -----------------
@@ -181,6 +208,71 @@ registers to.
    * - Register arrivals at SS (ps)
      - about 390 mean
      - 363 to 412
+
+slice-route-1
+-------------
+
+The slice from slice-cts-2 was routed (global routing without overflow, 33.8%
+of the tracks on M2 to M6) and detailed routing ended with no violation after
+four iterations, in 51 minutes on 4 threads. Sign-off's first whole run
+(``signoff run signoff/cr_slice.toml``) failed on these items::
+
+    fail setup/func/SS: -0.029067 ns (at least 0), lane_data_q[31]$_DFF_P_/QN to gen_column[8].u_column.assembly_cur[7]$_DFF_P_/D; 32 of 4169 endpoints miss
+    fail slew/func/SS: 60 pins over; worst u_ring_node.reg_addr[7]$_DFFE_PP_/SI 0.395 ns (at most 0.32)
+    fail slew/func/TT: 115.19 ps (at most 60), u_ring_node.out_valid$_SDFF_PN0_/CLK; 10 of 1900 pins over
+    fail drop/VSS: 0.51971 % (at most 0.5), 3.64 mV at clkload6 (64.044, 64.26)
+    fail unlisted/func: 74 crossings with no [[crossing]] entry
+    fail registers: 1900 of 1900 registers' next states differ from the synthesised netlist
+
+Routing cost 31 ps of setup against the global route's estimate, and the flow
+had repaired slews only to the Liberty limit. The ring_clk tree had clustered
+the ring node's output registers, at the south edge, with registers 85 um
+north of them on one leaf. The scan chains were not yet declared as inserted,
+so the equivalence checks compared the scan muxes too, and no crossing was
+listed. Gate-level runs failed from the all-ones start on an assertion that
+fired before reset, and the stuck-at fault of the ``mbist_fault`` run matched
+no macro, because a flattened netlist names the macro as one escaped
+identifier.
+
+slice-route-3
+-------------
+
+The next run repaired with 30 ps of setup margin and 15% slew and capacitance
+margins, split each ring_clk leaf whose sinks lie more than 30 um from its
+driver (``flow/lib/clock_leaves.tcl``), and placed the core's M5 straps at
+2.7 um instead of 5.4 um. The sign-off configuration gained the inserted scan,
+the crossings and all twelve bench runs, the bench matches flattened macro
+names, and the RTL assertions wait for the first reset. Routing took 40
+minutes on 8 threads with no violation left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - slice-route-1
+     - slice-route-3
+   * - Setup at SS (ps)
+     - -29.1, 32 endpoints
+     - -4.9, 3 endpoints
+   * - Signal slew over 320 ps at SS
+     - 60 pins, worst 395 ps
+     - 1 pin, 360 ps
+   * - Clock slew over 60 ps at TT
+     - 10 pins, worst 115 ps
+     - 15 pins, worst 67 ps
+   * - Static drop, VSS
+     - 0.52%
+     - under 0.5% (passes)
+   * - Equivalence, crossings, coverage, mutants
+     - fail
+     - pass
+
+The remaining setup, clock slew and signal slew misses stand in
+``signoff/pending``. ``scripts/measure_targets.tcl`` on the final database
+reads 58.15% utilization (56.10% at placement: hold buffers, repair and the
+tree add the rest), clk insertion of 360 ps mean (306 to 400 ps) and ring_clk
+170 ps, and ``scripts/scan_shift_sim.sh`` shifted all 12 chains with no wrong
+bit.
 
 top-place-0
 -----------
@@ -290,3 +382,32 @@ register and the fetch request into the macro pins; one repair pass
 
 The scan outputs met with the 100 ps budget outside shift mode. The margin is
 thin, and routing may bring back the copy-to-launch and fetch-request paths.
+
+top-route-3
+-----------
+
+The top of top-place-3 was given the same clock tree set-up as the slice, with
+the placement fences dropped before the tree (its buffers, in no group, could
+not be legalized inside them: DPL-0036) and the line buffer's macros on the
+register tree. The tree builder delayed the register tree's root by seven
+buffers so that the top's registers arrive with the slices' registers (top
+registers 640 to 690 ps at SS, slice clock pins 233 to 292 ps plus the slices'
+own insertion). After the tree's repair 518 endpoints missed by up to 54 ps,
+in the sequencer's fetch loop::
+
+    final | ... | -53.657 | -416.5 | -2611.9 | 518 | u_sched/u_stage_seq/fetch_next_end\[13\]$_DFFE_PP_/D
+
+Global routing then overflowed on 8,883 cells of its grid and was stopped
+during its extra iterations. Nearly all of it lay along the top 12 um of the
+south strip, where the launch register, the hubs and the under-slice
+registers were fenced, and where every broadcast bus ran east and west; routes
+that could not fit there went over the slices, which have no free tracks::
+
+    ('Horizontal', 'strip', 'cap>0') 4091
+    ('Horizontal', 'slice-rows', 'cap0') 4985
+
+What followed: the sequencer prepares both outcomes of a fetch and picks them
+by its own request, the input FIFO's enables are copied (placed at -88 ps
+before repair, +1.9 ps after one pass), the south strip grows from 60.5 to
+75.6 um with 20 to 24 um bands for the broadcast registers, and global routing
+reserves 10% of M3 to M7 rather than 25%.
