@@ -77,22 +77,38 @@ Top floorplan
 The four slices stand in a row in R0, ``u_slice0`` west to ``u_slice3`` east,
 with plain channels of 10.08 um between them, and their north edges flush with
 a strip of port-buffer rows at the top's north edge. Below them a strip of
-60.48 um holds the eight line-buffer macros in two groups of two facing pairs,
+75.60 um holds the eight line-buffer macros in two groups of two facing pairs,
 one under the channel between slices 0 and 1 and one under the channel between
 slices 2 and 3, so that no macro lies under a slice's broadcast pins. The
 scheduler, lane packer and launch register are at the centre, the hubs beside
 the macro groups, the stage-2 registers under each slice's broadcast pins, and
 the ring node, reset synchronizers and scan routing at the west end.
 
+The strip was first 60.48 um tall, with the launch register, hubs and
+stage-2 registers fenced into its top 10 to 12 um. Every broadcast bus then
+ran east and west in that band, and global routing overflowed there (run
+``top-route-3``). The strip is now 75.60 um, and the broadcast registers'
+bands are 20 to 24 um tall, so the buses spread over more of the strip's
+horizontal tracks.
+
 Clocks
 ------
 
-``clk`` enters at the south centre of the top. The slice's tree is built
-within the slice and kept short. The top's tree is balanced to the arrival at
-the slices' registers, read from the slice's timing views at each corner, so
-that the stage-2 registers and the slice input registers see the same clock.
-The macro clock pins hang on the register tree. ``ring_clk`` is a small tree
-from the west edge.
+``clk`` enters at the south centre of the top. Both trees are built from
+BUFx12 with clock wires estimated on M5 (19 ohm/um, against the platform's
+51), and the macros' clock pins are taken off the net before the tree and hung
+on the nearest leaf of the register tree after it, so that they are clocked
+with the registers that they exchange data with. A ring_clk leaf whose sinks
+lie more than 30 um from its driver gets a buffer at their centre.
+
+The slice's insertion is 360 ps on average at SS (306 to 400 ps over its
+registers, run ``slice-route-3``), and its timing views carry it as the clock
+tree path of their clock pin. The top's tree builder reads it there and
+balances the top's registers to the slices' registers: it delays the root of
+the top's register tree, so that the top's registers arrive at about 650 ps
+and the slices' clock pins about 360 ps earlier (run ``top-route-3``). The
+port budgets count from each level's mean arrival, so they hold with this
+insertion. ``ring_clk`` is a small tree from the west edge.
 
 Slice port budgets
 ------------------
