@@ -177,12 +177,12 @@ the clocks or ends on a synchronizer's first stage, and the reset
 synchronizers are the only flops left out. The first slice placement had
 chains of at most 164 flops against the limit of 450.
 
-Outside shift mode nothing samples ``scan_out``, but the path from each
-chain's last flop is still timed. The top gives these ports 100 ps outside the
-block in ``func`` and ``mbist``, because the chains of slices 2 and 3 run
-about 400 um to the west edge. The scan inputs keep 364 ps (4,000 of 10,000
-scaled to the period), since the scan flops' SI pins are timed whatever
-``scan_en`` holds.
+Outside shift mode nothing samples ``scan_out`` or the scan flops' SI pins,
+but both are still timed, since a scan flop's SI check stays active with
+``scan_en`` at 0. The top gives ``scan_in`` and ``scan_out`` 100 ps outside
+the block in ``func`` and ``mbist``, because the chains of slices 2 and 3 run
+about 400 um to the west edge (run ``top-route-4`` missed by 79 ps into
+``u_slice3/scan_in`` with the scaled shift budget of 364 ps).
 
 The mode pins change only while ``rst_n`` is asserted. The flow's own SDC
 therefore gives ``mbist_mode``, ``scan_en`` and ``scan_mode`` a second cycle

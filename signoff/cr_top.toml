@@ -43,7 +43,7 @@ sdc = ["constraints/cr_top.shift.sdc"]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.364]
+input_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 
 # Nothing samples the scan outputs outside shift mode.
