@@ -66,7 +66,18 @@ Results
 On commit ``ca89101`` and later, sign-off's bench check passed all twelve runs
 in 49 s, coverage reached 99.7% of lines and 98.9% of branches, and the mutant
 check passed. After the tests for two survivors were added, the mutant check
-caught 27 of 30 over all modules and 18 of 20 in control logic.
+caught 27 of 30 over all modules and 18 of 20 in control logic. With the RTL
+of the freeze (commit ``729564f``) it caught 26 of 30 and 18 of 20 (CI run on
+that commit), against bars of 26 and 14.
+
+The slice's own sign-off run (``slice-route-3``) runs all twelve bench runs
+through the top and passes coverage and mutants for the slice's modules.
+Gate-level runs (sign-off's gatesim) pass all twelve runs on the slice's
+synthesized and routed netlists, from three random starts and from all ones.
+They need two things of the bench and RTL: the stuck-at fault of
+``mbist_fault`` is matched element by element, because a flattened netlist
+names a macro as one escaped identifier, and every RTL assertion waits for
+the first reset, since a gate-level run may start from any state.
 
 ``scripts/reset_4state.sh`` simulates both resets in Icarus with every
 register unknown and found no unknown control output after release.
@@ -102,6 +113,11 @@ them visible, so no check was added.
    * - ``cr_linebuf``: bit 1 of a difference compared with 512
      - Only bit 9 of the 10-bit difference decides the compare. The tool's
        proof did not finish within its time.
+   * - ``cr_stage_seq``: bit 4 of ``space + 7'd32`` inverted in ``pops_ready``
+     - Not argued unobservable. It drops the two-pop credit when 4 bytes or
+       fewer are left in a beat, which an assertion in ``cr_stage_seq`` catches
+       in simulation, but the mutant runs leave assertions out and no bench
+       output has shown it. A test for it is still to be written.
 
 Known weaknesses
 ----------------
@@ -116,4 +132,5 @@ Known weaknesses
   beat count breaks the rule.
 - Bits 13 to 15 of ``N`` are exercised only by dropped groups; a legal group
   with one of them set needs 8,192 rows or more.
-- Gate-level runs (sign-off's gatesim) have not been made.
+- Gate-level runs of the top's netlist have not been made, because the top
+  has no routed netlist yet.

@@ -128,6 +128,15 @@ the cause and what followed.
      - 8,883 cells over (stopped)
      - not run
      - 4,844 (placement)
+   * - ``top-route-4``
+     - cr_top
+     - clock tree, global and detailed routing of the RTL after top-route-3 on a 75.6 um strip; detailed routing not finished
+     - -12.0 after the tree's repair; -78.7 after global routing (scan inputs, since given 100 ps)
+     - -28.7 after the tree; -144 after global routing
+     - +10.0
+     - 0
+     - 42 (M5 spacing) after 7 iterations
+     - not measured
 
 slice-synth-lanes
 -----------------
@@ -411,3 +420,39 @@ by its own request, the input FIFO's enables are copied (placed at -88 ps
 before repair, +1.9 ps after one pass), the south strip grows from 60.5 to
 75.6 um with 20 to 24 um bands for the broadcast registers, and global routing
 reserves 10% of M3 to M7 rather than 25%.
+
+top-route-4
+-----------
+
+The top was rebuilt from synthesis with the sequencer's fetch outcomes
+prepared and picked by its own request, copied FIFO enables, a south strip of
+75.6 um with 20 to 24 um bands for the broadcast registers, and 10% routing
+reserve on M3 to M7 (the platform reserves 25%). Synthesis gave 32,642 cells
+(the hierarchy total of its statistics report, slices aside).
+After the clock tree and its repair 32 endpoints missed by up to 12 ps, the
+worst a scan output::
+
+    final | ... | -11.981 | -23.1 | -28.7 | 32 | scan_out[70]
+    [INFO RSZ-0032] Inserted 1504 hold buffers.
+
+Global routing ended without overflow (13.3% of the tracks used, 38 cells
+over at its fifth iteration against 8,883 in top-route-3). Its repair left 27
+endpoints at up to -79 ps, all into the slices' scan inputs, which carried
+the scaled shift budget of 364 ps across 400 um of the strip; the scan inputs
+now keep 100 ps outside the block in ``func`` and ``mbist``, as the scan
+outputs do::
+
+    final | ... | -78.715 | -142.2 | -144.4 | 27 | u_slice3/scan_in[10]
+
+Detailed routing went from 15,616 violations to 42 in five iterations (about
+40 minutes on 8 threads) and then held at 42 metal-spacing violations on M5
+through the next iterations::
+
+    [INFO DRT-0199]   Number of violations = 42.
+    Viol/Layer          M5
+    Metal Spacing       42
+
+The run was still in detailed routing when this record was written, so the
+top has no GDS, no sign-off run and no flat timing yet. M5 carries the
+slices' pins and the top's vertical power straps, which is where the remaining
+spacing faults are to be looked for.

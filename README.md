@@ -10,33 +10,45 @@ staging macros) placed four times under a top level (`cr_top`, scheduler, line
 buffer of 8 macros, broadcast, MBIST), 40 SRAMs in all, with memory BIST and
 scan.
 
-![cr_top after placement](runs/img/cr_top_place_hier.png)
+![cr_slice routed](runs/img/cr_slice_final.png)
 
-The design is **not signed off**. Both levels are placed; neither is routed.
+The design is **not signed off**. The slice is routed and its GDS built, and
+its sign-off run ends SIGNOFF OPEN: 24 checks pass and the three that fail
+(setup by 4.9 ps, clock slew at TT, one signal slew) stand in
+`signoff/pending`. The top is placed, its clock tree built and globally
+routed; its detailed routing had not converged when this state was recorded
+(run `top-route-4`), so the top has no GDS and no sign-off run yet.
+
+**RTL freeze** is declared at commit `729564f`: the RTL, model and bench as of
+that commit. A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit message.
 
 ## Targets and results
 
 Each figure names the run in `runs/README.rst` that made it. Figures from
-placement are estimates.
+placement are estimates; sign-off figures come from `signoff run` on the
+routed layout.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 12 of 12 pass (sign-off bench check) | `make bench` at commit `ca89101` |
+| Bench on the RTL | every run passes | 12 of 12 (sign-off bench check, 16 items) | `make bench` at `729564f` |
 | Drain throughput | at least 64 bytes a cycle | 64 (70.4 GB/s at 1.1 GHz) | bench `workload` |
 | MBIST of all 40 macros | at most 12,000 cycles | 5,382 | bench `mbist` |
-| Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | sign-off coverage check |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | sign-off mutant check |
-| Slice cells | about 24,000 | 24,533 at 36 lanes | `slice-synth-lanes` |
-| Slice utilization | 56% | 56.10% | `slice-place-1` |
-| Slice setup at SS | 909 ps | -27.6 ps after clock tree and repair | `slice-cts-1` |
-| Top setup at SS | 909 ps | -369 ps after placement; -111 ps register to register after one repair pass | `top-place-2`, `top-repair-2` |
+| Coverage | 90% lines and branches | top 99.7% / 98.9%; slice passes with all twelve runs | CI at `729564f`, `slice-route-3` |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 (top); slice passes | CI at `729564f`, `slice-route-3` |
+| Slice cells | about 24,000 | 24,533 at 36 lanes (synthesis; 24,686 with scan-ready flops) | `slice-synth-lanes`, `slice-route-3` |
+| Slice utilization | 56% | 56.10% placed; 58.15% final (hold buffers and repair) | `slice-place-1`, `slice-route-3` |
+| Slice setup / hold at SS / FF | met | -4.9 ps (3 endpoints) / +0.1 ps | `slice-route-3` (sign-off) |
+| Slice clock | insertion short and stated | 360 ps mean at SS (306 to 400 ps), port-register skew 35 ps | `slice-route-3` |
+| Slice static drop | 0.5% | 0.19% VDD, 0.20% VSS | `slice-route-3` (sign-off) |
+| Slice GDS, DRC, LVS | pass | pass (sign-off drc and lvs) | `slice-route-3` |
+| Top setup at SS | 909 ps | +1.9 ps after one repair at placement; -12.0 ps after the clock tree's repair | `top-place-3`, `top-route-4` |
 | Channels between slices | at most 12 um | 10.08 um | `top-place-0` |
-| Static drop, top share | 2.5% | 1.16% VDD, 1.06% VSS (floorplan) | `top-place-1` |
-| Static drop, slice share | 0.5% | 0.20% VDD, 0.19% VSS (early) | `slice-place-1` |
-| SLVT share | at most 25% | 0% at both levels | `slice-place-1`, `top-place-0` |
-| Scan chains | at most 72, none over 450 | 72 (48 in slices, 24 top), longest 251 | `slice-place-1`, `top-place-0` |
-| Flat timing, all modes | met | not run on extracted layouts | |
-| GDS, DRC, LVS, sign-off | SIGNOFF PASS | not run | |
+| Static drop, top share | 2.5% | 1.16% VDD, 1.06% VSS (floorplan, before the strip grew) | `top-place-1` |
+| SLVT share | at most 25% | 0% at both levels | `slice-route-3`, `top-place-0` |
+| Scan chains | 72, none over 450 | 72 (48 in slices, 24 top); slice's 12 chains shift clean on the routed netlist | `slice-route-3` |
+| Top GDS and sign-off | SIGNOFF PASS | not reached: detailed routing held at 42 M5 spacing faults | `top-route-4` |
+| Flat timing, all modes | met | not run: needs the top's routed netlist | |
 
 ## Layout of the repository
 
@@ -68,6 +80,8 @@ KLayout, all as installed on the machine.
 | `scripts/sim.sh [LANES] [TEST...]` | the bench in Verilator, at the default or another lane count |
 | `make slice-place`, `make top-place` | each level through placement |
 | `make check-reset` | the four-state reset simulation in Icarus |
+| `make slice-final`, `make top-final` | each level to GDS |
+| `make signoff` | both levels to GDS, sign-off on each, then flat timing, scan shift, targets and reset checks |
 
 `make ci` takes about 14 minutes on this machine's 15 cores. It runs
 sign-off's lock, design, bench, coverage and mutant checks, the
@@ -79,19 +93,22 @@ and sign-off's early checks of both levels, and closes with a line
 
 ## Open items
 
-- The top misses setup by 369 ps after placement, before repair
-  (`top-place-2`): the window shifter's select register into the launch
-  register, the stream valid into the input FIFO and the FIFO's read decision
-  into the line-buffer macros. These need RTL changes (`runs/README.rst`).
-- Neither level is routed, so there is no GDS, no flat timing with extracted
-  parasitics and no whole sign-off run.
-- Mutants: the last draw caught 27 of 30 and 18 of 20 in control logic. Two
-  earlier survivors (a descriptor-queue bit and a slice's CLEAR decode) now
-  have tests. Five change nothing at the ports under any legal input, by the
-  reasoning in `doc/verification.rst`, and stay listed there: a collar's tested
-  flag stuck at 1, two next-row assembly terms, a slice's ready term, and one
-  pass-cut state. A line-buffer compare bit against 512 also survives because
-  its proof did not finish.
+- The top has no GDS. `top-route-4` ended global routing without overflow,
+  but detailed routing held at 42 metal-spacing faults on M5 after seven
+  iterations. Its sign-off run, the flat timing of both levels with extracted
+  parasitics (`make check-timing`), the top's scan shift on its routed netlist
+  and DR-11's hop and port-register skew all wait for it.
+- The slice's sign-off is OPEN on three items in `signoff/pending`: setup at
+  SS by 4.9 ps on 3 of 4,169 endpoints, clock slew of 67 ps against 60 ps at
+  TT on 15 column registers, and one signal slew of 0.36 ns against 0.32 ns.
+- The slice's final utilization is 58.15% against the 56% target, which
+  `scripts/measure_targets.tcl` reports as a miss; placement measured 56.10%.
+- The top's crossings are not yet listed in `signoff/cr_top.toml`; the slice's
+  are, and pass.
+- Mutants: the top's draw caught 26 of 30 and 18 of 20 in control logic. The
+  survivors are argued in `doc/verification.rst`, and one more, a pop-credit
+  bit of the sequencer (`cr_stage_seq.sv`), is caught by an assertion that
+  the mutant runs leave out but not by the bench's outputs.
 - The 24- and 48-lane bench builds run from `scripts/sim.sh`, not from
   sign-off, because sign-off's mutant check reads the RTL without the build's
   lane define.
