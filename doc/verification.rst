@@ -113,15 +113,15 @@ them visible, so no check was added.
    * - ``cr_linebuf``: bit 1 of a difference compared with 512
      - Only bit 9 of the 10-bit difference decides the compare. The tool's
        proof did not finish within its time.
-   * - ``cr_stage_seq``: bit 4 of ``space + 7'd32`` inverted in ``pops_ready``
-     - Not argued unobservable. It drops the two-pop credit when 4 bytes or
-       fewer are left in a beat, which an assertion in ``cr_stage_seq`` catches
-       in simulation, but the mutant runs leave assertions out and no bench
-       output has shown it. A test for it is still to be written.
 
 Known weaknesses
 ----------------
 
+- A mutant survives in ``cr_stage_seq`` (bit 4 of ``space + 7'd32`` inverted
+  in ``pops_ready``). It drops the two-pop credit when 4 bytes or fewer are
+  left in a beat. An assertion in ``cr_stage_seq`` catches it in simulation,
+  but the mutant runs leave assertions out and no bench output has shown it,
+  so it is listed as a miss until a test shows it at the ports.
 - Scan mode is not simulated on the RTL. The scan shift simulation runs on
   placed netlists (``scripts/scan_shift_sim.sh``).
 - ``reset_cross`` sweeps the resets over the INJECT handshake of one slice
