@@ -93,7 +93,9 @@ First review
      - 0.5% in the slice and 2.5% in the top. The top is fed along its M9
        straps under 16 um pads at a 50 um pitch, and the M8 and M9 straps are
        sized from an early analysis.
-     - grid analysis of the top at floorplan
+     - grid analysis of the top at floorplan (1.16% VDD, 1.06% VSS, run
+       ``top-place-2``); the slice's sign-off drop 0.19% VDD, 0.20% VSS (run
+       ``slice-route-3``); the top's sign-off drop is not run yet
    * - DR-11
      - The top's clock was balanced to the slice pins, so the stage-2 to
        slice-input hop missed hold at FF and the port registers' skew was
@@ -102,7 +104,10 @@ First review
      - The top's tree is balanced to the arrival at the slices' registers at
        each corner, and the slice's insertion is kept short.
      - flat timing hold at FF on ``bc_*`` and port-register skew at every
-       corner
+       corner (``make check-timing``), not run yet: the top has no routed
+       netlist. At the clock tree the top's registers arrive at about 650 ps
+       at SS and the slices' clock pins about 360 ps earlier (run
+       ``top-route-3``)
    * - DR-12
      - Strided interleave cut intake to 1/P of the stream.
      - serious
