@@ -135,7 +135,7 @@ the cause and what followed.
      - -28.7 after the tree; -144 after global routing
      - +10.0
      - 0
-     - 42 (M5 spacing) after 7 iterations
+     - 42 (M5 spacing), stopped in iteration 7
      - not measured
 
 slice-synth-lanes
@@ -452,7 +452,8 @@ through the next iterations::
     Viol/Layer          M5
     Metal Spacing       42
 
-The run was still in detailed routing when this record was written, so the
-top has no GDS, no sign-off run and no flat timing yet. M5 carries the
+Detailed routing was stopped in iteration 7, still at 42, so the top has no
+GDS, no sign-off run and no flat timing yet. Its global-route database
+(5_1_grt.odb) is the starting point of the next attempt. M5 carries the
 slices' pins and the top's vertical power straps, which is where the remaining
 spacing faults are to be looked for.

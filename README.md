@@ -16,7 +16,7 @@ The design is **not signed off**. The slice is routed and its GDS built, and
 its sign-off run ends SIGNOFF OPEN: 24 checks pass and the three that fail
 (setup by 4.9 ps, clock slew at TT, one signal slew) stand in
 `signoff/pending`. The top is placed, its clock tree built and globally
-routed; its detailed routing had not converged when this state was recorded
+routed; its detailed routing held at 42 spacing faults and was stopped
 (run `top-route-4`), so the top has no GDS and no sign-off run yet.
 
 **RTL freeze** is declared at commit `729564f`: the RTL, model and bench as of
@@ -94,8 +94,8 @@ and sign-off's early checks of both levels, and closes with a line
 ## Open items
 
 - The top has no GDS. `top-route-4` ended global routing without overflow,
-  but detailed routing held at 42 metal-spacing faults on M5 after seven
-  iterations. Its sign-off run, the flat timing of both levels with extracted
+  but detailed routing held at 42 metal-spacing faults on M5 and was stopped
+  in iteration 7. Its sign-off run, the flat timing of both levels with extracted
   parasitics (`make check-timing`), the top's scan shift on its routed netlist
   and DR-11's hop and port-register skew all wait for it.
 - The slice's sign-off is OPEN on three items in `signoff/pending`: setup at
