@@ -12,6 +12,8 @@ scan.
 
 ![cr_slice routed](runs/img/cr_slice_final.png)
 
+![cr_top after its clock tree (run top-route-4)](runs/img/cr_top_cts.png)
+
 The design is **not signed off**. The slice is routed and its GDS built, and
 its sign-off run ends SIGNOFF OPEN: 24 checks pass and the three that fail
 (setup by 4.9 ps, clock slew at TT, one signal slew) stand in
