@@ -26,6 +26,48 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for SDFH and stitches the chains by location"
 
+# clock domain crossings (doc/interface.rst); the list follows the first
+# crossings run on the top (drafts in crossings/unlisted.toml)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_linebuf.u_collar*.par_addr_err", "u_linebuf.u_collar*.par_data_err", "u_mbist.bist_done", "u_mbist.bist_valid", "u_node_regs.clear_toggle", "u_node_regs.inject_ack", "u_node_regs.inject_request", "u_sched.u_desc_check.desc_err"]
+reason = "MBIST status, parity and descriptor error flags, clear toggles and the injection handshake, each a level into a cr_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1", "u_rst_sync.stage2"]
+reason = "the main reset is synchronized into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.stage1", "u_ring_rst_sync.stage2"]
+reason = "the ring reset is synchronized into ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_node_regs.u_ring_rst_clk_sync.q", "u_ring_rst_sync.stage2", "u_rst_sync.stage2"]
+reason = "each synchronized reset is synchronized again into the other clock by cr_node_regs"
+
+[[crossing]]
+scheme = "other"
+from = ["slice_ring_rst_n"]
+to = ["u_slice*.ring_rst_n"]
+reason = "a ring_clk register drives each slice's ring reset; inside the slice it resets ring_clk registers and is synchronized into clk, a crossing that cr_slice's own sign-off judges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_linebuf.u_collar*.bist_tested", "u_linebuf.u_collar*.bist_fail"]
+to = ["u_node_regs.tested_copy", "u_node_regs.fail_copy"]
+reason = "the MBIST flags are held once done rises, and are copied on the synchronized done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node_regs.inject_select"]
+to = ["u_node_regs.inject_addr", "u_node_regs.inject_data", "u_node_regs.inject_macro"]
+reason = "the selection is held while the request is up, and is taken on the synchronized request"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cr_top.func.sdc"]
