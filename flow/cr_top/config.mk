@@ -99,6 +99,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/cr_top/fastroute.tcl
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/cr_top/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/cr_top/post_pdn.tcl
 export CR_BUMP_PITCH = 50
 export CR_BUMP_SIZE = 16
 export CR_M7_WIDTH = 0.544
