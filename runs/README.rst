@@ -453,7 +453,23 @@ through the next iterations::
     Metal Spacing       42
 
 Detailed routing was stopped in iteration 7, still at 42, so the top has no
-GDS, no sign-off run and no flat timing yet. Its global-route database
-(5_1_grt.odb) is the starting point of the next attempt. M5 carries the
-slices' pins and the top's vertical power straps, which is where the remaining
-spacing faults are to be looked for.
+GDS, no sign-off run and no flat timing from this run.
+
+All 42 faults lie in one row, 0.11 to 0.16 um above the slices' north edge
+(y = 182.52 um), each between a slice pin's wire and a VSS M5 strap::
+
+    violation type: Metal Spacing
+        srcs: net:net1095 net:VSS
+        bbox = (22.1760, 182.6270) - (22.2240, 182.6760) on Layer M5
+
+Each slice has 208 M5 pins on its north edge, 0.432 um apart in groups of 13
+with a 1.22 um gap between groups. The north strip is 1.62 um high, and the
+core grid lays a VSS M6 strap at 182.676 um and M5 strap pairs (0.12 um wide,
+5.4 um pitch) across it. A wide M5 strap needs 0.072 um to any wire, and
+where a pair stood within a pin pitch of a pin (col_tag[2] of u_slice0 at
+22.224 um, 0.048 um from a VSS strap) the pin's wire had no way out: M6 above
+it is the strap and M5 alongside it is too near. The grid now moves every M5
+strap pair of the north strip that lies within 0.3 um of a slice pin into the
+nearest free gap of the pin field, with its via stacks (``cr_clear_pin_fields``
+in ``flow/lib/pdn.tcl``, called from ``flow/cr_top/post_pdn.tcl``). On the
+same floorplan it moved 59 pairs and removed 14 for which no gap was left.
