@@ -113,15 +113,24 @@ them visible, so no check was added.
    * - ``cr_linebuf``: bit 1 of a difference compared with 512
      - Only bit 9 of the 10-bit difference decides the compare. The tool's
        proof did not finish within its time.
+   * - ``cr_stage_seq``: bit 4 of ``space + 7'd32`` inverted in
+       ``pops_ready``
+     - The two-pop flag feeds only the last term of ``fetch_valid``, which
+       allows a fetch while ``queue_base`` (beats in the packer and the one on
+       its way) is 5. A fetch is requested only when the pops of its cycle
+       leave room for it, so ``queue_base`` never exceeds 4. Up to 4 the term
+       adds nothing, because the two-pop flag implies the one-pop flag in the
+       design and in the mutant alike, and the mutant fetches as the design
+       does. With the mutant applied by hand and assertions compiled in
+       (Verilator ``--assert``), all twelve runs and the 48-lane ``staging``
+       and ``layouts`` runs passed with no assertion failure, ``queue_base``
+       stayed at 4 or less, and the ports showed the same trace as the
+       design's, edge for edge. The same was found with either use of the
+       sum inverted and with both.
 
 Known weaknesses
 ----------------
 
-- A mutant survives in ``cr_stage_seq`` (bit 4 of ``space + 7'd32`` inverted
-  in ``pops_ready``). It drops the two-pop credit when 4 bytes or fewer are
-  left in a beat. An assertion in ``cr_stage_seq`` catches it in simulation,
-  but the mutant runs leave assertions out and no bench output has shown it,
-  so it is listed as a miss until a test shows it at the ports.
 - Scan mode is not simulated on the RTL. The scan shift simulation runs on
   placed netlists (``scripts/scan_shift_sim.sh``).
 - ``reset_cross`` sweeps the resets over the INJECT handshake of one slice
