@@ -108,9 +108,8 @@ and sign-off's early checks of both levels, and closes with a line
 - The top's crossings are not yet listed in `signoff/cr_top.toml`; the slice's
   are, and pass.
 - Mutants: the top's draw caught 26 of 30 and 18 of 20 in control logic. The
-  survivors are argued in `doc/verification.rst`, and one more, a pop-credit
-  bit of the sequencer (`cr_stage_seq.sv`), is caught by an assertion that
-  the mutant runs leave out but not by the bench's outputs.
+  survivors are argued in `doc/verification.rst`, among them a pop-credit
+  bit of the sequencer (`cr_stage_seq.sv`) that can never decide a fetch.
 - The 24- and 48-lane bench builds run from `scripts/sim.sh`, not from
   sign-off, because sign-off's mutant check reads the RTL without the build's
   lane define.
