@@ -54,16 +54,33 @@ set group_width [expr {4 * $ram_width + 2 * $::env(CR_RAM_CHANNEL)}]
 foreach {group west_slice} {0 0 1 2} {
   set channel_centre [expr {([lindex [cr_inst_box [$block findInst u_slice$west_slice]] 2] \
     + [lindex [cr_inst_box [$block findInst u_slice[expr {$west_slice + 1}]]] 0]) / 2.0}]
-  set x [expr {$channel_centre - $group_width / 2.0}]
+  set x [cr_snap [expr {$channel_centre - $group_width / 2.0}] 0.054]
   for {set pair 0} {$pair < 2} {incr pair} {
     set west_ram [dict get $rams [expr {4 * $group + 2 * $pair}]]
     set east_ram [dict get $rams [expr {4 * $group + 2 * $pair + 1}]]
-    place_inst -name [$west_ram getName] -location [list [cr_snap $x 0.054] $::env(CR_RAM_Y)] \
+    place_inst -name [$west_ram getName] -location [list $x $::env(CR_RAM_Y)] \
       -orientation MY -status FIRM
-    set x [expr {$x + $ram_width + $::env(CR_RAM_CHANNEL)}]
-    place_inst -name [$east_ram getName] -location [list [cr_snap $x 0.054] $::env(CR_RAM_Y)] \
+    set x [cr_snap [expr {$x + $ram_width + $::env(CR_RAM_CHANNEL)}] 0.054]
+    place_inst -name [$east_ram getName] -location [list $x $::env(CR_RAM_Y)] \
       -orientation R0 -status FIRM
-    set x [expr {$x + $ram_width}]
+
+    # Round the next pair up to the site grid: the macro's 8.93 um width
+    # is off the grid, and rounding to nearest let two macros overlap.
+    set x [format %.3f [expr {0.054 * ceil(($x + $ram_width) / 0.054 - 1e-9)}]]
+  }
+}
+
+# check that no two macros overlap
+dict for {index ram} $rams {
+  lassign [cr_inst_box $ram] low_x low_y high_x high_y
+  dict for {other_index other} $rams {
+    if {$other_index <= $index} {
+      continue
+    }
+    lassign [cr_inst_box $other] other_low_x other_low_y other_high_x other_high_y
+    if {$low_x < $other_high_x && $other_low_x < $high_x && $low_y < $other_high_y && $other_low_y < $high_y} {
+      error "cr_top: [$ram getName] overlaps [$other getName]"
+    }
   }
 }
 
