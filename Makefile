@@ -62,7 +62,9 @@ signoff:
 signoff-slice: slice-final slice-views
 	signoff run signoff/cr_slice.toml -j $(JOBS) --out $(SIGNOFF_OUT)/cr_slice
 
+# The feed points are committed for sign-off; they must match the grid's.
 signoff-top: slice-views top-final
+	cmp build/cr_top/results/cr_top.power_sources.toml signoff/cr_top.power_sources.toml
 	signoff run signoff/cr_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/cr_top
 
 signoff-checks:

@@ -1,6 +1,6 @@
 # cr_top sign-off configuration
 
-include = "signoff/cr_top.limits.toml"
+include = ["signoff/cr_top.limits.toml", "signoff/cr_top.power_sources.toml"]
 design = "design.json"
 patience = 4
 
