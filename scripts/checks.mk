@@ -14,7 +14,7 @@ CHECKS_MODES ?= func mbist shift
 CHECKS_CORNERS ?= slow fast
 
 .PHONY: check-reset check-scan-slice check-scan-top \
-	check-timing check-timing-placed check-targets-slice check-targets-top checks-selftest
+	check-timing check-timing-flow check-timing-placed check-targets-slice check-targets-top checks-selftest
 
 # simulate the reset of the RTL in four states
 check-reset:
@@ -42,6 +42,7 @@ define checks-flat-timing
 	status=0; \
 	for mode in $(CHECKS_MODES); do \
 	  for corner in $(CHECKS_CORNERS); do \
+	    process=$$(case $$corner in slow) echo SS;; fast) echo FF;; *) echo $$corner;; esac); \
 	    echo "flat timing: $$mode $$corner"; \
 	    env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(1) FLAT_SLICE_NETLIST=$(2) $(3) \
 	      sta -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl > $(4)/$$mode.$$corner.log 2>&1 \
@@ -53,9 +54,17 @@ define checks-flat-timing
 endef
 
 # time the routed netlists with their parasitics
+# Each level's netlist and parasitics come from its sign-off run, which
+# extracts every corner on its own (SS.spef, FF.spef).
+CHECKS_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff
 check-timing:
 	mkdir -p $(CHECKS_WORK)/timing/final
-	$(call checks-flat-timing,$(CHECKS_TOP_FINAL).v,$(CHECKS_SLICE_FINAL).v,FLAT_TOP_SPEF=$(CHECKS_TOP_FINAL).spef FLAT_SLICE_SPEF=$(CHECKS_SLICE_FINAL).spef,$(CHECKS_WORK)/timing/final)
+	$(call checks-flat-timing,$(CHECKS_SIGNOFF)/cr_top/layout/final.v,$(CHECKS_SIGNOFF)/cr_slice/layout/final.v,FLAT_TOP_SPEF=$(CHECKS_SIGNOFF)/cr_top/parasitics/$$process.spef FLAT_SLICE_SPEF=$(CHECKS_SIGNOFF)/cr_slice/parasitics/$$process.spef,$(CHECKS_WORK)/timing/final)
+
+# the same with the flow's own netlists and its one extraction
+check-timing-flow:
+	mkdir -p $(CHECKS_WORK)/timing/flow
+	$(call checks-flat-timing,$(CHECKS_TOP_FINAL).v,$(CHECKS_SLICE_FINAL).v,FLAT_TOP_SPEF=$(CHECKS_TOP_FINAL).spef FLAT_SLICE_SPEF=$(CHECKS_SLICE_FINAL).spef,$(CHECKS_WORK)/timing/flow)
 
 # time the placed netlists without parasitics
 check-timing-placed:
