@@ -167,6 +167,15 @@ slice's grid read 0.20% on VDD and 0.19% on VSS in an early analysis (OpenROAD,
 on a 50 um pitch, which stand for the tile's bumps and are sign-off's power
 sources.
 
+The north strip above the slices is only 1.62 um tall, and each slice's 208
+north pins on M5 sit 0.432 um apart in groups of 13. A core M5 strap next to
+such a pin blocks its wire, because a 0.12 um strap needs 0.072 um of
+spacing and the strip's VSS M6 strap closes the way above. After the grid is
+built, ``flow/cr_top/post_pdn.tcl`` moves each M5 strap pair of the strip
+that stands within 0.3 um of a slice pin into the nearest gap between pin
+groups, with its via stacks, and removes the few pairs that find no free gap
+(run ``top-route-5``).
+
 Scan
 ----
 
