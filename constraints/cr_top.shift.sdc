@@ -26,8 +26,8 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
 # set drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk rst_n ring_rst_n mbist_mode scan_en scan_mode act_data* act_valid act_desc}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {ring_in_data* ring_in_valid scan_in*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk rst_n ring_rst_n mbist_mode scan_en scan_mode}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {act_data* act_valid act_desc ring_in_data* ring_in_valid scan_in*}]
 set_load 3 [get_ports act_ready]
 set_load 4 [get_ports col_*]
 set_load 10 [get_ports {ring_in_ready ring_out_* scan_out*}]
@@ -56,11 +56,10 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_data* ring_in_valid}]
 set_output_delay {*}$ring -max 2500 [get_ports {ring_in_ready ring_out_*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_in_ready ring_out_*}]
 
-# The resets are asynchronous and enter only synchronizers. Bound each to
-# one main clock period into its first stages and drop the hold check.
-set_input_delay {*}$main 0 [get_ports {rst_n ring_rst_n}]
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# Hold both resets inactive. With the synchronizers bypassed, a reset
+# during shift would clear the chains, so the tester keeps rst_n and
+# ring_rst_n high while it shifts.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # Scan pins. Chain 11 of each slice (11, 23, 35, 47) and the top's
 # chain 71 shift on ring_clk.
