@@ -39,3 +39,10 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 puts "cr_top: $moved column port buffers moved into the north strip"
+
+# Let repair see the scan_mode net. The SDC's case analysis keeps
+# buffer_ports and repair off it, which left 1.1 ns edges on its pins at the
+# reset synchronizers (top-route-5). Later stages read the SDC again, so
+# timing keeps the case analysis.
+unset_case_analysis [get_ports scan_mode]
+puts "cr_top: scan_mode net open to repair"
