@@ -95,7 +95,11 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/cr_top/floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 1
-export MACRO_ROWS_HALO_Y = 0
+# Leave out the row that touches a slice's or a macro's north or south
+# edge. Its rail there sits on the edge, where the grid reached it only in
+# the channels (35.7 mV, 5.1% of VDD under u_slice2) or ran into the
+# macro's obstruction (12 shorts on M2), in top-route-5.
+export MACRO_ROWS_HALO_Y = 0.2
 export FASTROUTE_TCL = $(FLOW_DIR)/cr_top/fastroute.tcl
 
 # power grid
