@@ -26,6 +26,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for SDFH and stitches the chains by location"
 
+# Once loaded, len_two holds 32 to 36 (the lanes of two pops), so its bit 5
+# is always 1 and synthesis sweeps that flop.
+[[retimed]]
+registers = ["u_sched.u_stage_seq.len_two[5]"]
+reason = "a constant once loaded (32 to 36 lanes): synthesis sweeps the flop, and what it feeds rests on the random runs"
+
 # clock domain crossings (doc/interface.rst); the list follows the first
 # crossings run on the top (drafts in crossings/unlisted.toml)
 [[crossing]]

@@ -11,3 +11,8 @@ foreach wire {hub_rst_n stage_rst_n} {
 
 # list the kept flops
 select -list cr_bcast*/t:\$_DFF_P_
+
+# Keep the map generator's room register by its name for the sign-off's
+# register match. FSM recoding renamed its seven bits in top-route-5, and
+# the 191 registers behind them could not be matched with the RTL.
+setattr -set fsm_encoding {"none"} cr_map_gen*/w:room
