@@ -137,6 +137,15 @@ the cause and what followed.
      - 0
      - 42 (M5 spacing), stopped in iteration 7
      - not measured
+   * - ``top-route-5``
+     - cr_top
+     - top-route-4's netlist with the north strip's M5 straps moved out of the pin fields, to GDS; sign-off run
+     - -6.4 (sign-off, func and mbist at SS, 3 endpoints)
+     - -7.7
+     - sign-off: met in func and mbist; flat: -8.5 at FF into u_slice0
+     - 0
+     - 0 after 8 iterations (38 minutes)
+     - 5,398 (62.03% of the core with macros)
 
 slice-synth-lanes
 -----------------
@@ -473,3 +482,80 @@ strap pair of the north strip that lies within 0.3 um of a slice pin into the
 nearest free gap of the pin field, with its via stacks (``cr_clear_pin_fields``
 in ``flow/lib/pdn.tcl``, called from ``flow/cr_top/post_pdn.tcl``). On the
 same floorplan it moved 59 pairs and removed 14 for which no gap was left.
+
+top-route-5
+-----------
+
+The synthesized netlist of top-route-4 was taken through the power grid
+again with the north strip's M5 straps moved out of the slices' pin fields
+(``flow/cr_top/post_pdn.tcl``: 59 strap pairs moved, 14 removed). Placement,
+the clock tree and global routing repeated top-route-4 closely: -12.3 ps on
+35 endpoints after the tree's repair, no overflow (13.3% of the tracks), and
+-0.17 ps after the repair at global routing. Detailed routing ended clean::
+
+    [INFO DRT-0199]   Number of violations = 16114.
+    [INFO DRT-0199]   Number of violations = 3436.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final report stopped on the drop analysis (PSM-0021, M8 and M9 have no
+resistance in the platform), and the first GDS merge left ``cr_slice``
+empty. Both were mended in the flow (``PRE_FINAL_REPORT_TCL``,
+``ADDITIONAL_GDS``) and the report and GDS were rerun on the same database.
+
+The first sign-off run of the top found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+     - Cause
+     - Change for the next run
+   * - macros
+     - u_ram1 and u_ram2 overlap by 0.020 um
+     - each macro pair's start was rounded to the nearest site
+     - round up, and stop the floorplan on any overlap
+   * - routing
+     - 12 VDD shorts into the macros' obstructions on M2
+     - the row under each macro put its rail on the macro's edge
+     - ``MACRO_ROWS_HALO_Y = 0.2`` leaves that row out
+   * - ir
+     - VDD 5.10% (35.7 mV) under u_slice2, VSS 2.62%
+     - the rail on the slices' south edge reached the grid only in the channels
+     - the same row halo
+   * - clocks
+     - 81 ps against 60 ps at TT on 23 pins
+     - line-buffer macros hung on register leaves 40 to 50 um away
+     - a clock buffer of its own for each macro, fed from the leaf's parent net
+   * - electrical
+     - 1.12 ns on the reset synchronizers' bypass inputs; broadcast nets up to 0.40 ns
+     - case analysis kept buffering off scan_mode; repair left 15% of margin
+     - scan_mode open to repair at placement; ``SLEW_MARGIN`` 35
+   * - slack (shift)
+     - rst_n into 394 D pins, ring_rst_n into ring_in_ready; stream inputs 5.5 ps short of hold at FF
+     - shift mode timed the bypassed resets; the stream pins had a stronger driver than in func
+     - resets held inactive in shift mode; BUFx2 as in func
+   * - slack (func, mbist)
+     - -6.4 ps at SS on 3 endpoints into the launch register
+     - routing cost about 6 ps against the estimate at global routing
+     - none yet
+   * - rtl
+     - 191 registers not matched with the RTL
+     - FSM recoding renamed the map generator's ``room``; synthesis swept the constant ``len_two[5]``
+     - ``fsm_encoding`` none on ``room``; ``len_two[5]`` listed under ``[[retimed]]``
+
+Lock, size, placement, design, structure, grid, parasitics, equiv, corners,
+crossings, bench, power, coverage, lvs, constrained, exceptions, sdc, gatesim
+and mutants passed.
+
+Flat timing on the flow's own extraction (``make check-timing-flow``) showed
+the slices' clocks apart: the col_* registers' mean arrivals at SS were
+568.7, 530.2, 499.4 and 628.6 ps in u_slice0 to u_slice3, against 542.0 ps for
+the top's act_* registers, so the port registers spread 93.8 ps about their
+mean (limit 45.5 ps), and the hops into u_slice0 and u_slice3 missed hold at
+FF by 8.5 and 6.7 ps. The tree had clustered the slices' clock pins in
+pairs, 60 um from each buffer, with 139 to 310 ps of slew at the pins. The
+next run gives each slice pin a cluster of its own
+(``-macro_clustering_size 1``).
+
