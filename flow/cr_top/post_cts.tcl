@@ -15,6 +15,7 @@ foreach inst [$block getInsts] {
 if {[llength $leaves] == 0} {
   error "post_cts: no register leaf buffer found"
 }
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set count 0
 foreach pin $::cr_macro_clock_pins {
   lassign [$pin getAvgXY] ok x y
@@ -28,16 +29,19 @@ foreach pin $::cr_macro_clock_pins {
       set best $distance
     }
   }
-  $pin connect $parent
 
   # place the buffer just outside the macro's pin edge
   set macro [$pin getInst]
   set box [$macro getBBox]
-  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1.0 : 1.0}]
-  set location [list [expr {$x / double($dbu) + $side}] [expr {$y / double($dbu)}]]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_R \
-    -load_pins [get_pins -of_objects [get_cells [$macro getName]] -filter "name == [[$pin getMTerm] getName]"] \
-    -location $location -buffer_name clkbuf_macro_$count -net_name clknet_macro_$count
+  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_$count]
+  set net [odb::dbNet_create $block clknet_macro_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {$x + $side * $dbu}] $y
+  $buffer setPlacementStatus PLACED
   puts "post_cts: [$macro getName] on clkbuf_macro_$count under [$parent getName]"
   incr count
 }
