@@ -135,13 +135,6 @@ export CR_SCAN_FIRST_PORT = 48
 # clock tree and repair
 export PRE_CTS_TCL = $(FLOW_DIR)/cr_top/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
-
-# Give each slice's clock pin a cluster of its own. Clustered in pairs, the
-# slices hung 60 um from their buffer, and their clk pins saw 139 to 310 ps
-# of slew and arrival 89 ps apart at SS (top-route-5). CTS_ARGS replaces the
-# flow's own arguments, so those are repeated.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
-	-macro_clustering_size 1 -macro_clustering_max_diameter 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cr_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -1,5 +1,83 @@
 # cr_top timing after the clock tree
 
+# Line up the slices' clock trees. The tree builder hangs the four slices in
+# pairs on two buffers, but left them off centre, and the slices' clk pins
+# arrived 89 ps apart at SS with 139 to 310 ps of slew (top-route-5). Each
+# buffer that feeds only slices moves to the centre of the pins that it
+# feeds, and each pin gets a buffer of its own beside it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach clock {clk ring_clk} {
+  # walk up from each pin and note the pins below each buffer
+  set feeds [dict create]
+  set upstream [dict create]
+  foreach index {0 1 2 3} {
+    set pin [[$block findInst u_slice$index] findITerm $clock]
+    lassign [$pin getAvgXY] ok x y
+    set net [$pin getNet]
+    while {[llength [$net getBTerms]] == 0} {
+      set driver [[$net getFirstOutput] getInst]
+      dict lappend feeds [$driver getName] [list $x $y]
+      set net [[$driver findITerm A] getNet]
+      if {[llength [$net getBTerms]] == 0} {
+        dict set upstream [$driver getName] [[[$net getFirstOutput] getInst] getName]
+      }
+    }
+  }
+
+  # Put the buffer nearest the pins at their centre, and a buffer above it
+  # that feeds the same pins half way to its own driver.
+  set placed [dict create]
+  dict for {name points} $feeds {
+    if {[llength $points] == 4 || [dict exists $placed $name]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      lassign $point x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {round($sum_x / [llength $points])}]
+    set y [expr {round($sum_y / [llength $points]) - 2 * $dbu}]
+    set chain $name
+    while {[dict exists $upstream [lindex $chain end]]
+           && [llength [dict get $feeds [dict get $upstream [lindex $chain end]]]] == [llength $points]} {
+      lappend chain [dict get $upstream [lindex $chain end]]
+    }
+    set top_driver ""
+    if {[dict exists $upstream [lindex $chain end]]} {
+      set top_driver [$block findInst [dict get $upstream [lindex $chain end]]]
+    }
+    set steps [llength $chain]
+    for {set step 0} {$step < $steps} {incr step} {
+      set inst [$block findInst [lindex $chain $step]]
+      set to_x $x
+      set to_y $y
+      if {$top_driver ne ""} {
+        lassign [$top_driver getLocation] driver_x driver_y
+        set to_x [expr {round($x + ($driver_x - $x) * double($step) / $steps)}]
+        set to_y [expr {round($y + ($driver_y - $y) * double($step) / $steps)}]
+      }
+      $inst setLocation $to_x $to_y
+      dict set placed [lindex $chain $step] 1
+      puts "post_cts: [lindex $chain $step] moved toward the centre of [llength $points] slice $clock pins"
+    }
+  }
+}
+estimate_parasitics -placement
+foreach index {0 1 2 3} {
+  foreach clock {clk ring_clk} {
+    set pin [[$block findInst u_slice$index] findITerm $clock]
+    lassign [$pin getAvgXY] ok x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_R \
+      -load_pins [get_pins u_slice$index/$clock] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
+      -buffer_name clkbuf_slice${index}_$clock -net_name clknet_slice${index}_$clock
+  }
+}
+
 # Hang each line-buffer macro on a buffer of its own, fed from the net above
 # the nearest register leaf. Hung on a leaf itself, a macro's clock pin 40 to
 # 50 um away slowed that leaf's edges to 81 ps at TT (top-route-5).
