@@ -54,6 +54,7 @@ export CR_PIN_LAYER = M5
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/cr_slice/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/cr_slice/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/cr_slice/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/cr_slice/post_pdn.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/cr_slice/floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
