@@ -22,7 +22,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x34]
 
 # set drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk rst_n ring_rst_n mbist_mode scan_en scan_mode}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {act_data* act_valid act_desc ring_in_data* ring_in_valid scan_in*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {ring_in_data* ring_in_valid scan_in*}]
+
+# The stream pins see BUFx2 in func and mbist but BUFx4 in shift, so the
+# flow takes the weaker for setup and the stronger for hold.
+set_driving_cell -max -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {act_data* act_valid act_desc}]
+set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {act_data* act_valid act_desc}]
 set_load 3 [get_ports act_ready]
 set_load 4 [get_ports col_*]
 set_load 10 [get_ports {ring_in_ready ring_out_* scan_out*}]

@@ -26,8 +26,8 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
 # set drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk rst_n ring_rst_n mbist_mode scan_en scan_mode}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {act_data* act_valid act_desc ring_in_data* ring_in_valid scan_in*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk rst_n ring_rst_n mbist_mode scan_en scan_mode act_data* act_valid act_desc}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {ring_in_data* ring_in_valid scan_in*}]
 set_load 3 [get_ports act_ready]
 set_load 4 [get_ports col_*]
 set_load 10 [get_ports {ring_in_ready ring_out_* scan_out*}]

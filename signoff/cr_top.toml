@@ -107,7 +107,7 @@ name = "act_*"
 modes = ["shift"]
 input_ns = [0.0, 0.360]
 output_ns = [0.0, 0.360]
-driver = "BUFx2_ASAP7_75t_R"
+driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
