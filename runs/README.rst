@@ -73,6 +73,15 @@ the cause and what followed.
      - 0
      - 0 (router)
      - 3,070
+   * - ``slice-vias-1``
+     - cr_slice
+     - slice-route-3 with its macro vias replaced (metal only), new GDS, sign-off run
+     - -4.9 (sign-off, SS)
+     - -12.6 (3 endpoints)
+     - +0.1 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 3,070
    * - ``top-place-0``
      - cr_top
      - detailed placement against a placeholder slice view, hierarchical
@@ -291,6 +300,27 @@ reads 58.15% utilization (56.10% at placement: hold buffers, repair and the
 tree add the rest), clk insertion of 360 ps mean (306 to 400 ps) and ring_clk
 170 ps, and ``scripts/scan_shift_sim.sh`` shifted all 12 chains with no wrong
 bit.
+
+slice-vias-1
+------------
+
+The top's first sign-off run (top-route-5) found 1,298 M4.W.3 markers, "M4
+vertical width may not be an even integer multiple of its minimum width",
+inside the four slices. They were the M4 parts of the via arrays that join
+the staging macros' M4 supply pins to the slice's M5 straps
+(``via4_5_216_96_2_1_250_58``): 216 x 96 nm, the pin's own height. The
+slice's own run takes the macros as their LEF pins, which merge with these
+shapes, but at the top the macros inside the slice are empty cells, and the
+via shapes stand alone.
+
+``flow/cr_slice/post_pdn.tcl`` replaces each of the 3,520 arrays by two VIA45
+cuts 58 nm apart, whose M4 part is 104 x 24 nm, on the same strap and pin.
+It runs after the grid in the flow, and was applied once to slice-route-3's
+routed database as a metal-only change, with a new DEF and GDS. Its netlist,
+parasitics and views are unchanged. The sign-off run on it ended as
+slice-route-3's did, SIGNOFF OPEN with 24 checks passing, drc, lvs, grid and
+ir among them (0.19% VDD, 0.20% VSS), and the same three items open.
+
 
 top-place-0
 -----------
