@@ -4,10 +4,12 @@
 # M4 part takes the pin's 96 nm height, an even multiple of M4's 48 nm
 # width, which the deck forbids (M4.W.3); the macros' own layout is empty,
 # so at the top these shapes stand alone (1,298 markers in top-route-5).
-# Each array becomes two VIA45 cuts 58 nm apart, whose M4 part is 104 x
-# 24 nm, on the same strap and pin.
+# Each array becomes two VIA45 cuts 58 nm apart on the same strap and pin,
+# joined by an M4 bar of 104 x 24 nm, since the two vias' own M4 parts
+# stand 12 nm apart (M4.S.2).
 set block [ord::get_db_block]
 set via45 [[ord::get_db_tech] findVia VIA45]
+set m4 [[ord::get_db_tech] findLayer M4]
 set swapped 0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
@@ -23,6 +25,7 @@ foreach net {VDD VSS} {
       set type [$box getWireShapeType]
       odb::dbSBox_create $swire $via45 [expr {$x - 29}] $y $type
       odb::dbSBox_create $swire $via45 [expr {$x + 29}] $y $type
+      odb::dbSBox_create $swire $m4 [expr {$x - 52}] [expr {$y - 12}] [expr {$x + 52}] [expr {$y + 12}] $type
       odb::dbSBox_destroy $box
       incr swapped
     }
