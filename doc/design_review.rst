@@ -95,7 +95,9 @@ First review
        sized from an early analysis.
      - grid analysis of the top at floorplan (1.16% VDD, 1.06% VSS, run
        ``top-place-2``); the slice's sign-off drop 0.19% VDD, 0.20% VSS (run
-       ``slice-route-3``); the top's sign-off drop is not run yet
+       ``slice-vias-1``); the top's sign-off drop 1.48% VDD and 3.88% VSS
+       (run ``top-route-6``), so VSS misses in the bottom row under the first
+       line-buffer macro group and stands in ``signoff/pending``
    * - DR-11
      - The top's clock was balanced to the slice pins, so the stage-2 to
        slice-input hop missed hold at FF and the port registers' skew was
@@ -103,11 +105,12 @@ First review
      - serious
      - The top's tree is balanced to the arrival at the slices' registers at
        each corner, and the slice's insertion is kept short.
-     - flat timing hold at FF on ``bc_*`` and port-register skew at every
-       corner (``make check-timing``), not run yet: the top has no routed
-       netlist. At the clock tree the top's registers arrive at about 650 ps
-       at SS and the slices' clock pins about 360 ps earlier (run
-       ``top-route-3``)
+     - flat timing with the sign-off parasitics (``make check-timing``, run
+       ``top-route-6``): the ``bc_*`` hops meet hold at FF by 0.9 ps or more
+       and setup at SS by 44.8 ps or more, and the port registers lie within
+       43.4 ps of their mean at SS and 43.1 ps at FF (limit 45.5 ps). In
+       ``top-route-5`` the slices' clocks were 89 ps apart and two hops
+       missed hold at FF
    * - DR-12
      - Strided interleave cut intake to 1/P of the stream.
      - serious

@@ -110,6 +110,18 @@ and the slices' clock pins about 360 ps earlier (run ``top-route-3``). The
 port budgets count from each level's mean arrival, so they hold with this
 insertion. ``ring_clk`` is a small tree from the west edge.
 
+At the top, two things are added after the tree builder, in
+``flow/cr_top/post_cts.tcl``. The builder hangs the four slices in pairs on
+two buffers, and left those off centre, so the buffers that feed only slices
+are moved to the centre of the pins that they feed and each slice clock pin
+gets a BUFx12 beside it. Each line-buffer macro gets a BUFx12 of its own,
+fed from the net above the nearest register leaf, because a macro's clock
+pin 40 to 50 um from a leaf slowed that leaf's edges past 60 ps at TT. With
+both, the slices' and the top's port registers lie within 43.4 ps of their
+mean at SS, the top's clock pins see at most 57 ps at TT, and the top's
+registers arrive at 580 ps on average at SS (545 to 619 ps, run
+``top-route-6``).
+
 Slice port budgets
 ------------------
 
@@ -175,6 +187,11 @@ built, ``flow/cr_top/post_pdn.tcl`` moves each M5 strap pair of the strip
 that stands within 0.3 um of a slice pin into the nearest gap between pin
 groups, with its via stacks, and removes the few pairs that find no free gap
 (run ``top-route-5``).
+
+No row touches a slice's or a macro's north or south edge
+(``MACRO_ROWS_HALO_Y = 0.2``). The rail of such a row lies on the edge, where
+the grid reached it only in the channels (5.1% VDD drop under a slice) or
+ran into the macro's obstruction.
 
 Scan
 ----

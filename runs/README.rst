@@ -155,6 +155,15 @@ the cause and what followed.
      - 0
      - 0 after 8 iterations (38 minutes)
      - 5,398 (62.03% of the core with macros)
+   * - ``top-route-6``
+     - cr_top
+     - resynthesized, floorplan to GDS with the fixes of top-route-5; sign-off run
+     - -4.2 (sign-off, func and mbist at SS, 3 endpoints)
+     - -10.1
+     - -3.8 at FF in func (scan inputs); -7.1 at FF in shift (act_valid)
+     - 0
+     - 0 after 13 iterations (39 minutes)
+     - 5,456 (62.10% of the core with macros)
 
 slice-synth-lanes
 -----------------
@@ -588,4 +597,115 @@ FF by 8.5 and 6.7 ps. The tree had clustered the slices' clock pins in
 pairs, 60 um from each buffer, with 139 to 310 ps of slew at the pins. The
 next run gives each slice pin a cluster of its own
 (``-macro_clustering_size 1``).
+
+top-route-6
+-----------
+
+The top was synthesized again with the map generator's ``room`` register
+kept by name, and taken from the floorplan to GDS with every change listed
+for top-route-5. Two of those changes were themselves redone during the run:
+``-macro_clustering_size 1`` left the tree builder's macro tree exactly as
+before (same 237 um mean sink wire), so the post-tree hook now centres the
+buffers that feed only slices on the pins they feed and gives each slice
+clock pin a buffer beside it; and ``insert_buffer`` stopped on EST-0104 once
+the macros' pins had moved nets, so their buffers are made in the database.
+At placement the four slices' clk pins then arrived within 2 ps of each
+other, against 52 ps before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-route-5
+     - top-route-6
+   * - after the tree's repair
+     - -12.3 ps, 35 endpoints
+     - -21.8 ps, 58 endpoints
+   * - hold buffers (tree, global route)
+     - 1,504 and 1,498
+     - 1,400 and 370
+   * - after global routing and repair
+     - -0.2 ps
+     - -25.3 ps, 41 endpoints
+   * - sign-off setup, func at SS
+     - -6.4 ps
+     - -4.2 ps
+   * - clock-pin slew at TT
+     - 81 ps (23 pins over 60)
+     - 57 ps
+   * - static drop VDD / VSS
+     - 5.10% / 2.62%
+     - 1.48% / 3.88%
+
+The worst path at global routing runs from the lane packer's copied offset
+registers to the launch register, with its capture clock 114 ps earlier than
+its launch clock (leaves of 22 and 12 sinks under different branches); the
+extracted timing at sign-off came out 21 ps better than the estimate.
+
+The first sign-off run on this layout passed lock, size, placement,
+structure, crossings, design, equiv, grid, parasitics, electrical, corners,
+bench, coverage, macros, lvs, power, constrained, clocks, exceptions, sdc,
+gatesim, routing and mutants. It failed:
+
+- rtl, on 192 registers. Seven flops of the map generator are still recoded
+  without names. They are listed under ``[[retimed]]``, after which rtl
+  passed on its own run (220 of 22,421 compare points rest on the random
+  cycles, and three registers behind the list never changed in them).
+- drc, on 1,350 M4.S.2 markers: the two VIA45 cuts that replaced each macro
+  via array in the slice (slice-vias-1) have M4 parts 12 nm apart. An M4 bar
+  now joins each pair, and the slice's GDS and the top's merge were made
+  again.
+- slack and ir, which stand in ``signoff/pending``: setup -4.2 ps at SS on 3
+  endpoints into the launch register, hold -3.8 ps at FF from the scan_in
+  ports into the slices' scan inputs, hold up to -7.1 ps at FF in shift from
+  act_valid into the FIFO count (the flow timed these pins with BUFx2, which
+  its SDC now corrects for the next run), and VSS drop 3.88% in the bottom
+  row under the first macro group.
+
+Flat timing of both levels (``make check-timing``) read each level's
+sign-off netlist and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - bc hops, worst setup / hold (ps)
+     - Port registers about their mean (ps, limit)
+   * - func, SS
+     - -4.9 (inside u_slice2)
+     - +28.4
+     - +44.8 / +82.9
+     - 43.4 (45.5)
+   * - func, FF
+     - +231.9
+     - -3.4 (u_ram3 write data)
+     - +452.8 / +0.9
+     - 43.1 (45.5)
+   * - mbist, SS
+     - -4.9
+     - +28.4
+     - +44.8 / +82.9
+     - 43.4 (45.5)
+   * - mbist, FF
+     - +231.9
+     - -2.7 (hub scan input)
+     - +452.8 / +0.9
+     - 43.1 (45.5)
+   * - shift, SS
+     - +111.9
+     - +8.6
+     - met / +82.9
+     - 43.4 (500)
+   * - shift, FF
+     - +373.4
+     - -3.4
+     - met / +0.9
+     - 43.1 (500)
+
+The top's 24 scan chains shifted clean on the routed netlist
+(``make check-scan-top``), and ``scripts/measure_targets.tcl`` passed: no
+macro overlap, 10.08 um channels, 0% SLVT, clk insertion 580 ps mean (545
+to 619 ps) and 73.6 ps of skew over the top's 6,123 flops at SS.
 
