@@ -82,6 +82,15 @@ the cause and what followed.
      - 0
      - 0 (sign-off drc)
      - 3,070
+   * - ``slice-eco-1``
+     - cr_slice
+     - post-route ECO on slice-route-3's routed database, stopped in detailed routing
+     - not reached
+     - 
+     - 
+     - 
+     - 727,004 at 60% of the first iteration, stopped
+     - +0.7% (182 hold and 31 slew buffers)
    * - ``top-place-0``
      - cr_top
      - detailed placement against a placeholder slice view, hierarchical
@@ -329,6 +338,25 @@ routed database as a metal-only change, with a new DEF and GDS. Its netlist,
 parasitics and views are unchanged. The sign-off run on it ended as
 slice-route-3's did, SIGNOFF OPEN with 24 checks passing, drc, lvs, grid and
 ir among them (0.19% VDD, 0.20% VSS), and the same three items open.
+
+
+slice-eco-1
+-----------
+
+A post-route ECO was tried on slice-route-3's routed database ahead of the
+filler cells: extraction with the platform's RCX rules, two clock leaves
+upsized from BUFx12 to BUFx16f (their sinks' slew at SS fell from 97 and 94
+ps to 78 and 75 ps), ``repair_design`` (31 buffers on 29 nets),
+``repair_timing`` (setup met with 10 ps of margin by resizing 7 cells, 182
+hold buffers for a 12 ps margin), legalization, the wires taken off the
+1,282 nets whose pins changed or moved, incremental global routing and
+detailed routing. Detailed routing re-routed every net from its guides and
+went from 0 violations at 20% of its first iteration to 431,307 at 30% and
+727,004 at 60%, with 11 GB of memory, and was stopped; connecting the new
+cells' supplies first changed nothing. The same command on the unchanged
+routed database reported 31 to 93 violations in its first iteration. The
+cause was not found, so the ECO script is not in the repository and the
+slice's three open items stay open.
 
 
 top-place-0
