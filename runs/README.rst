@@ -690,6 +690,13 @@ gatesim, routing and mutants. It failed:
   its SDC now corrects for the next run), and VSS drop 3.88% in the bottom
   row under the first macro group.
 
+The second whole run, on the slice's joined vias and the ``[[retimed]]``
+list, ended SIGNOFF OPEN: 26 checks passed, drc among them (183 of 912
+windows), and slack, ir and levels stayed open on the items in
+``signoff/pending``::
+
+    SIGNOFF OPEN cr_top (not signed off): 26 passed; open: ir, slack, levels
+
 Flat timing of both levels (``make check-timing``) read each level's
 sign-off netlist and parasitics:
 
