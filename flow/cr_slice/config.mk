@@ -44,7 +44,9 @@ export ADDER_MAP_FILE =
 
 # Keep the platform's list and add DFFHQx4, which has no scan twin. The
 # platform assigns this variable after the design, so the override is needed.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# SDFH stays free so that repair can size the scan flops (x1 to x4), which
+# drive the lane selects; synthesis maps no flop to it.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
 
 # floorplan
 export CR_UTILIZATION = 56
@@ -78,9 +80,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cr_slice/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Repair with margins, since routing cost the first routed slice 31 ps of
-# setup and left slews up to 395 ps against the 320 ps limit at SS.
-export SETUP_SLACK_MARGIN = 30
-export SLEW_MARGIN = 15
+# setup and left slews up to 395 ps against the 320 ps limit at SS. At 30 ps
+# and 15% it still lost 35 ps of setup and left a 120 um BUFx2 net at
+# 0.36 ns (slice-route-3).
+export SETUP_SLACK_MARGIN = 40
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 15
 
 # run

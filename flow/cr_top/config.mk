@@ -71,8 +71,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CR_RAM_LIB) $(CR_SLICE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CR_RAM_LIB) $(CR_SLICE_FAST_LIB)
 
 # The platform assigns this list after the design, so it is overridden
-# here. DFFHQx4 is added because it has no scan twin.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# here. DFFHQx4 is added because it has no scan twin, and SDFH stays free
+# so that repair can size the scan flops.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
 
 # outline
 export CR_WEST_MARGIN = 15.12
@@ -137,8 +138,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cr_top/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cr_top/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 40
 # The broadcast buses' long nets reached 0.40 ns of slew at SS after
 # extraction, against 0.32 ns, when repaired to 15% under the limit
 # (top-route-5).

@@ -16,35 +16,60 @@ proc cr_detach_macro_clocks {masters pin_name} {
   puts "macro_clocks: took [llength $::cr_macro_clock_pins] macro clock pins off the clock net"
 }
 
-# Hang each detached pin on the nearest leaf of the register tree.
-proc cr_attach_macro_clocks {leaf_pattern} {
+# Give each detached pin a buffer of its own just outside the macro's pin
+# edge, fed from the net that lies levels_up above the nearest register leaf.
+# A macro hung on a leaf itself slows that leaf's edges, since its clock pin
+# lies 20 to 50 um from the leaf's registers.
+proc cr_buffer_macro_clocks {leaf_buffer_pattern levels_up buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # find the register leaves and their drivers' input nets
   set leaves {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![string match $leaf_pattern [$net getName]]} {
+  foreach inst [$block getInsts] {
+    if {![string match $leaf_buffer_pattern [$inst getName]]} {
       continue
     }
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        lappend leaves [list $net {*}[lrange [$pin getAvgXY] 1 2]]
-      }
+    lassign [[$inst findITerm Y] getAvgXY] ok x y
+    set net [[$inst findITerm A] getNet]
+    for {set level 1} {$level < $levels_up} {incr level} {
+      set net [[[$net getFirstOutput] getInst] findITerm A]
+      set net [$net getNet]
     }
+    lappend leaves [list $net $x $y]
   }
   if {[llength $leaves] == 0} {
-    error "macro_clocks: no net matches $leaf_pattern"
+    error "macro_clocks: no instance matches $leaf_buffer_pattern"
   }
+
+  # buffer each macro under its nearest leaf's ancestor
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set count 0
   foreach pin $::cr_macro_clock_pins {
     lassign [$pin getAvgXY] ok x y
-    set best ""
-    set best_distance 1e12
+    set parent ""
+    set best 1e12
     foreach leaf $leaves {
       lassign $leaf net leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+      if {$distance < $best} {
+        set parent $net
+        set best $distance
       }
     }
-    $pin connect $best
-    puts "macro_clocks: [[$pin getInst] getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+    set macro [$pin getInst]
+    set box [$macro getBBox]
+    set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$count]
+    set net [odb::dbNet_create $block clknet_macro_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {$x + $side * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    puts "macro_clocks: [$macro getName] on clkbuf_macro_$count under [$parent getName]"
+    incr count
   }
+  global_connect
 }
