@@ -182,3 +182,118 @@ proc cr_clear_pin_fields {cell {clear 0.3} {step 0.144}} {
 }
 
 cr_clear_pin_fields cr_slice
+
+# pdngen stops each M5 strap 0.5 um short of the south edge, where the
+# act_data pins are, and 0.8 um short of the line-buffer macros, so the
+# rails beyond got no via. Under the first line-buffer group the bottom VSS
+# rail was fed only from 60 um away and dropped 27.1 mV (top-route-6). Each
+# M5 strap end that stops short of a rail of its own net gets an M3 jumper
+# from its nearest via stack to that rail, unless the jumper would touch a
+# block.
+proc cr_join_short_straps {{reach 1.2}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach_dbu [expr {round($reach * $dbu)}]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  set added 0
+  foreach net {VSS VDD} {
+    set wires [[$block findNet $net] getSWires]
+
+    # the net's followpin rails, by height
+    set rails [dict create]
+    foreach swire $wires {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
+          dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+
+    foreach swire $wires {
+      set vias {}
+      foreach box [$swire getWires] {
+        if {[$box isVia] && [$box getBlockVia] ne "NULL"
+            && [string match VIA23* [[$box getBlockVia] getName]]} {
+          lappend vias $box
+        }
+      }
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        set strap_x0 [$box xMin]
+        set strap_x1 [$box xMax]
+        foreach end {low high} {
+          # the nearest rail beyond this end that runs under the strap
+          set end_y [expr {$end eq "low" ? [$box yMin] : [$box yMax]}]
+          set target ""
+          dict for {rail_y spans} $rails {
+            set gap [expr {$end eq "low" ? $end_y - $rail_y : $rail_y - $end_y}]
+            if {$gap <= 0 || $gap > $reach_dbu} {
+              continue
+            }
+            foreach span $spans {
+              if {[lindex $span 0] <= $strap_x0 && [lindex $span 1] >= $strap_x1} {
+                if {$target eq "" || abs($rail_y - $end_y) < abs($target - $end_y)} {
+                  set target $rail_y
+                }
+              }
+            }
+          }
+          if {$target eq ""} {
+            continue
+          }
+
+          # the strap's via stack nearest this end
+          set nearest ""
+          foreach via $vias {
+            lassign [$via getViaXY] vx vy
+            if {$vx < $strap_x0 || $vx > $strap_x1 || $vy < [$box yMin] || $vy > [$box yMax]} {
+              continue
+            }
+            if {$nearest eq "" || abs($vy - $end_y) < abs([lindex $nearest 2] - $end_y)} {
+              set nearest [list $via $vx $vy]
+            }
+          }
+          if {$nearest eq ""} {
+            continue
+          }
+          lassign $nearest via vx vy
+          set block_via [$via getBlockVia]
+          set jumper {}
+          foreach shape [$block_via getBoxes] {
+            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M3"} {
+              set jumper [list [$shape getTechLayer] \
+                [expr {$vx + [$shape xMin]}] [expr {min($vy, $target) + [$shape yMin]}] \
+                [expr {$vx + [$shape xMax]}] [expr {max($vy, $target) + [$shape yMax]}]]
+            }
+          }
+          if {$jumper eq ""} {
+            error "cr_join_short_straps: [$block_via getName] has no M3 shape"
+          }
+          lassign $jumper layer jx0 jy0 jx1 jy1
+          set clear 1
+          foreach bbox $blocks {
+            if {$jx0 < [$bbox xMax] && $jx1 > [$bbox xMin] && $jy0 < [$bbox yMax] && $jy1 > [$bbox yMin]} {
+              set clear 0
+            }
+          }
+          if {!$clear} {
+            continue
+          }
+          odb::dbSBox_create $swire $block_via $vx $target [$via getWireShapeType]
+          odb::dbSBox_create $swire $layer $jx0 $jy0 $jx1 $jy1 [$via getWireShapeType]
+          incr added
+        }
+      }
+    }
+  }
+  puts "cr_join_short_straps: $added M3 jumpers from short M5 straps to their rails"
+}
+
+cr_join_short_straps
