@@ -32,12 +32,6 @@ reason = "the flow swaps flops for SDFH and stitches the chains by location"
 registers = ["u_sched.u_stage_seq.len_two[5]"]
 reason = "a constant once loaded (32 to 36 lanes): synthesis sweeps the flop, and what it feeds rests on the random runs"
 
-# Synthesis still recodes seven flops of the map generator, which lose
-# their names, so its state is matched by the random runs.
-[[retimed]]
-registers = ["u_sched.u_map_gen.*"]
-reason = "synthesis recodes seven of the map generator's flops and drops their names"
-
 # clock domain crossings (doc/interface.rst); the list follows the first
 # crossings run on the top (drafts in crossings/unlisted.toml)
 [[crossing]]

@@ -12,7 +12,10 @@ foreach wire {hub_rst_n stage_rst_n} {
 # list the kept flops
 select -list cr_bcast*/t:\$_DFF_P_
 
-# Keep the map generator's room register by its name for the sign-off's
-# register match. FSM recoding renamed its seven bits in top-route-5, and
-# the 191 registers behind them could not be matched with the RTL.
-setattr -set fsm_encoding {"none"} cr_map_gen*/w:room
+# Map the map generator's block_room tables to logic before synthesis.
+# Left as ROMs, memory_dff takes the groups register as the read address
+# and memory_map then rebuilds it as seven unnamed flops that hold
+# block_room(groups), which the sign-off's register match cannot pair
+# with the RTL.
+memory_map cr_map_gen*
+select -assert-none cr_map_gen*/t:\$mem*
