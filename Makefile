@@ -38,7 +38,7 @@ function:
 # constraints and taps before routing
 early: slice-place top-synth
 	signoff run signoff/cr_slice.toml -j $(JOBS) --early build/cr_slice/results/3_place.odb --out $(SIGNOFF_OUT)/cr_slice.early
-	signoff run signoff/cr_top.toml -j $(JOBS) --early build/cr_top/results/1_synth.v --out $(SIGNOFF_OUT)/cr_top.early
+	signoff run signoff/cr_top.toml -j $(JOBS) --early build/cr_top/results/1_2_yosys.v --out $(SIGNOFF_OUT)/cr_top.early
 
 ci:
 	scripts/ci.sh
