@@ -21,6 +21,7 @@ help:
 include flow/flow.mk
 include flow/cr_top/top.mk
 include scripts/checks.mk
+include doc/doc.mk
 
 # sign-off on the RTL
 bench:

@@ -1,0 +1,593 @@
+Integration
+===========
+
+``cr_top`` is placed in the tile as one hard block. The activation stream
+enters on its south edge, the 64 columns of the systolic array leave from its
+north edge, and the register ring, resets, mode pins and scan chains are on
+its west edge. Inside it, four ``cr_slice`` blocks stand in a row in R0 along
+the north edge, above a strip that holds the line buffer, the scheduler and
+the broadcast registers. What each port does is given in :doc:`interface`.
+
+The figures on this page name the run that made them (see
+``runs/README.rst``). The pin and scan tables are generated from the final
+databases, and you regenerate them with ``make doc-pins`` and
+``make doc-scan`` after a new run.
+
+Outline and pins
+----------------
+
+The tables are written by ``scripts/pin_table.py`` from each level's final
+DEF. Positions are pin centres along their edge, in um from the die's lower
+left corner. First and Last are the lowest and the highest bit of a bus, so a
+bus whose First is larger than its Last runs towards the origin. A pitch with
+groups means that the bits stand at that pitch in groups, with wider gaps
+between the groups. The core is the area that the rows cover.
+
+The 13 pins of each column (8 data, 4 tag and the valid, in that order) form
+one group on the north edge, and the columns run west to east. Each group of
+``cr_top`` stands directly above the same group of the slice below it.
+``act_data`` bytes 0 to 15 are west of ``clk`` and bytes 16 to 31 east of it.
+
+cr_top
+~~~~~~
+
+.. include:: pins_cr_top.rst
+
+cr_slice
+~~~~~~~~
+
+.. include:: pins_cr_slice.rst
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the registers of the level
+that owns the pin (see `Clocks`_). An input budget is the part of the cycle
+that the driving side may use up to the pin. An output budget is the part
+that the receiving side needs after the pin. Every minimum is 0. An input
+must therefore not change before that mean arrival, and the register that
+takes an output must need no hold time after it.
+
+Top level
+~~~~~~~~~
+
+These are the budgets of the tile's side of every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 14 10 18 22
+
+   * - Pins
+     - Clock
+     - Modes
+     - Max (ps)
+     - Driver or load
+     - Source
+   * - ``act_data``, ``act_valid``, ``act_desc``
+     - ``clk``
+     - func, mbist, shift
+     - in 360
+     - BUFx2 (BUFx4 in shift)
+     - ``cr_top.limits.toml``, ``cr_top.toml`` (shift)
+   * - ``act_ready``
+     - ``clk``
+     - func, mbist, shift
+     - out 360
+     - 3 fF
+     - ``cr_top.limits.toml``, ``cr_top.toml`` (shift)
+   * - ``col_data``, ``col_valid``, ``col_tag``
+     - ``clk``
+     - func, mbist, shift
+     - out 320
+     - 4 fF
+     - ``cr_top.limits.toml``, ``cr_top.toml`` (shift)
+   * - ``ring_in_data``, ``ring_in_valid``
+     - ``ring_clk``
+     - all
+     - in 2,500
+     - BUFx2
+     - ``cr_top.limits.toml``
+   * - ``ring_in_ready``, ``ring_out_data``, ``ring_out_valid``
+     - ``ring_clk``
+     - all
+     - out 2,500
+     - 10 fF
+     - ``cr_top.limits.toml``
+   * - ``scan_in``
+     - chain's clock
+     - func, mbist
+     - in 100
+     - BUFx4
+     - ``cr_top.toml``
+   * - ``scan_out``
+     - chain's clock
+     - func, mbist
+     - out 100
+     - 10 fF
+     - ``cr_top.toml``
+   * - ``scan_in``
+     - chain's clock
+     - shift
+     - in 4,000
+     - BUFx2
+     - ``cr_top.limits.toml``
+   * - ``scan_out``
+     - chain's clock
+     - shift
+     - out 4,000
+     - 10 fF
+     - ``cr_top.limits.toml``
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - func, mbist
+     - 909 into the synchronizers, no hold check
+     - BUFx4
+     - ``cr_top.func.sdc``, ``cr_top.mbist.sdc``
+   * - ``mbist_mode``, ``scan_en``, ``scan_mode``
+     - none
+     - constant in each mode
+     - 
+     - BUFx4
+     - ``cr_top.func.sdc``
+   * - ``clk``, ``ring_clk``
+     - 
+     - all
+     - 
+     - BUFx4
+     - ``cr_top.func.sdc``
+
+The toml files are in ``signoff/`` and the SDC files in ``constraints/``.
+Each SDC of ``constraints/cr_top.*.sdc`` sets the same figures for its mode.
+The scan pins keep a budget outside shift mode because a scan flop's SI
+check stays active with ``scan_en`` at 0. In shift mode both resets are held
+at 1.
+
+Slice
+~~~~~
+
+One set of budgets holds in all four placements, because every slice has the
+same neighbours. They are derived in ``constraints/cr_slice.func.sdc``, split
+between the top and the slice in :doc:`implementation` (section Slice port
+budgets), and checked by the ``[[timing.port]]`` entries of
+``signoff/cr_slice.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 16 12 14
+
+   * - Pins
+     - Clock
+     - Modes
+     - Max (ps)
+     - Driver or load
+   * - ``bc_*``, ``rst_n``
+     - ``clk``
+     - all
+     - in 200
+     - BUFx2
+   * - ``col_data``, ``col_valid``, ``col_tag``
+     - ``clk``
+     - all
+     - out 420
+     - 4 fF
+   * - ``ring_in_data``, ``ring_in_valid``
+     - ``ring_clk``
+     - all
+     - in 2,500
+     - BUFx2
+   * - ``ring_out_data``, ``ring_out_valid``
+     - ``ring_clk``
+     - all
+     - out 2,500
+     - 10 fF
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - all
+     - in 400
+     - BUFx2
+   * - ``scan_in``, ``scan_out``
+     - chain's clock
+     - func, mbist
+     - 455
+     - BUFx2, 10 fF
+   * - ``scan_in``, ``scan_out``
+     - chain's clock
+     - shift
+     - 5,000
+     - BUFx2, 10 fF
+   * - ``slice_id``
+     - none
+     - all
+     - 909, no hold check
+     - BUFx2
+   * - ``mbist_mode``, ``scan_en``, ``scan_mode``
+     - none
+     - constant in each mode
+     - 
+     - BUFx2
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin of cr_top
+     - func, mbist
+     - shift
+   * - ``clk``
+     - south edge, between ``act_data`` bytes 15 and 16
+     - 909 ps (1.1 GHz)
+     - 10 ns (100 MHz)
+   * - ``ring_clk``
+     - west edge
+     - 5 ns (200 MHz), asynchronous to ``clk``
+     - 10 ns (100 MHz)
+
+Sign-off takes each clock pin as driven by a BUFx4, with 27 ps of setup and
+8 ps of hold uncertainty. Each clock is a tree of BUFx12 from its pin. The
+top's tree delays its own registers so that they arrive with the slices'
+registers, whose insertion the slice's timing views carry
+(:doc:`implementation`, section Clocks).
+
+The table gives the clock arrival at the port registers, from the clock pin.
+Balance the tile's registers that exchange data with ``act_*`` and ``col_*``
+to the mean arrival of ``clk``, because the port budgets count from it. A tile
+register that is clocked earlier or later takes the difference out of the
+budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Registers
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Run
+   * - ``cr_top``'s port registers on ``clk``, mean (spread about it)
+     - 548.6 (26.6)
+     - 387.0 (24.6)
+     - 294.3 (22.7)
+     - ``top-route-6``, sign-off clocks check
+   * - ``col_*`` registers of ``u_slice0`` to ``u_slice3``, mean of each
+     - 551.6, 560.1, 583.7, 565.5
+     - not run
+     - 314.5, 322.4, 343.1, 327.5
+     - ``top-route-6``, ``make check-timing``
+   * - ``act_*`` and ``col_*`` registers together, mean (spread about it)
+     - 556.4 (43.4)
+     - not run
+     - 312.4 (43.1)
+     - ``top-route-6``, ``make check-timing``
+   * - ``cr_top``'s port registers on ``ring_clk``, mean (spread about it)
+     - 468.3 (4.3)
+     - 327.0 (3.5)
+     - 245.2 (3.3)
+     - ``top-route-6``, sign-off clocks check
+   * - ``cr_slice``'s port registers on ``clk`` from the slice's pin, mean
+       (spread about it)
+     - 319.6 (34.8)
+     - 226.3 (31.9)
+     - 174.0 (29.4)
+     - ``slice-vias-1``, sign-off clocks check
+
+The spread of the port registers about their mean may be at most 45.5 ps on
+``clk`` (5% of the period) and 250 ps on ``ring_clk``. Over all 6,123 flops
+of the top, the ``clk`` insertion at SS is 580 ps on average (545 to 619 ps)
+with 73.6 ps of skew (``scripts/measure_targets.tcl``, ``top-route-6``).
+Sign-off limits the slew at every clock pin to 60 ps at TT. The top's worst
+is 57 ps (``top-route-6``), and the slice's 67 ps is open (see `Sign-off
+status`_).
+
+Resets and modes
+----------------
+
+Both resets are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer in ``cr_top``, and each is also synchronized
+into the other clock domain, so a reset of one domain alone leaves no
+crossing half done. :doc:`specification` (section Clocks, resets and modes)
+lists what each reset clears and what the outputs do while it is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Ready after release
+   * - ``rst_n``
+     - 8 ``ring_clk`` periods (40 ns, 44 ``clk`` periods) with both clocks running
+     - ``act_ready`` within 4 ``clk`` edges
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` periods with both clocks running
+     - ``ring_in_ready`` within 6 ``ring_clk`` edges of the later of the two
+       resets rising
+
+The mode pins (``mbist_mode``, ``scan_en`` and ``scan_mode``) select func,
+mbist or shift mode, with the values and clock rates given in
+:doc:`specification` (section Clocks, resets and modes). Sign-off times each
+mode with its pins held at those values, and no other combination is timed.
+Change modes in this order:
+
+#. Assert ``rst_n``, and ``ring_rst_n`` too unless you still need the MBIST
+   results, which only ``ring_rst_n`` clears.
+#. Set the mode pins and bring the clocks to the rates of the new mode.
+#. Hold the resets for the minimum length, then release them.
+
+The mode pins must not change at any other time. With ``scan_mode`` at 1 the
+reset synchronizers are bypassed and every clock gate is open, so keep both
+resets at 1 for as long as you shift.
+
+Power
+-----
+
+``cr_top`` has no supply pins at its edges. It is fed from above, on its M9
+straps under bump pads of 16 um on a 50 um pitch for each rail, which stand
+for the tile's bumps. Signals route on M2 to M7, and M8 and M9 carry only the
+grid (``signoff/cr_top.limits.toml``). The grid is built by
+``flow/cr_top/pdn.tcl`` with the sizes in ``flow/cr_top/config.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - row rails
+   * - M5
+     - 0.12, pairs
+     - 5.4
+     - core straps, moved out of the slices' pin fields in the north strip
+   * - M6
+     - 0.288, pairs
+     - 5.4
+     - core straps
+   * - M7
+     - 0.544
+     - 3.24 for a VDD and VSS pair
+     - straps over the whole die, joined to the slices' M6 pins
+   * - M8
+     - 2.0
+     - 6.0 for a VDD and VSS pair
+     - straps
+   * - M9
+     - 1.6
+     - three straps 7.2 um apart under each pad column
+     - feed straps, VDD columns 50 um apart, VSS columns 25 um from them
+
+Each slice brings its grid to M6 pins (the supply table of ``cr_slice``
+above), and the line-buffer macros are strapped on M5 over their M4 supply
+pins.
+
+Land the tile's bumps or its upper grid on the pads below. Sign-off feeds
+the grid at 24 points under each pad, on the three M9 straps every 2 um
+over 14 um. The points are written by ``flow/cr_top/pdn.tcl`` and committed as
+``signoff/cr_top.power_sources.toml``, and ``make signoff-top`` stops when
+the two differ. The pad positions follow from the die size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pads
+     - Pad centres, x (um)
+     - Pad centres, y (um)
+     - Feed points
+     - Run
+   * - VDD
+     - 40
+     - 14.355 + 50 i, i = 0 to 9
+     - 17.070 + 50 j, j = 0 to 3
+     - 960
+     - ``top-route-6``
+   * - VSS
+     - 27
+     - 39.355 + 50 i, i = 0 to 8
+     - 42.070 + 50 j, j = 0 to 2
+     - 648
+     - ``top-route-6``
+
+The static drop limit is 3% of the 0.7 V supply on each rail, counted from
+the feed points. It is shared as 0.5% inside a slice and 2.5% from the feed
+points to the slice pins and the top's own cells. The drop of the tile's own
+network up to the pads is not part of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - ``cr_slice``
+     - 0.5%
+     - 0.19%
+     - 0.20%
+     - ``slice-vias-1``, sign-off ir check
+   * - ``cr_top``
+     - 2.5%
+     - 1.48% (10.4 mV, in ``u_slice1``)
+     - 3.88% (27.1 mV, bottom row under the first line-buffer macro group),
+       open
+     - ``top-route-6``, sign-off ir check
+
+Memory BIST
+-----------
+
+MBIST runs March C- on all 40 macros at once. It is started by the pins and
+read over the register ring, and you write nothing to start it.
+
+#. Assert ``rst_n`` and ``ring_rst_n``, set ``mbist_mode`` to 1 and hold both
+   resets for the minimum length.
+#. Release both resets. The run starts at the third ``clk`` edge after
+   ``rst_n`` rises, and ``act_ready`` stays 0 in MBIST mode.
+#. When ``ring_in_ready`` is 1, read STATUS (address 0x01) of nodes 0 to 4
+   until BIST_DONE (bit 0) is 1 at every node. A read frame is the bytes
+   ``n << 4``, the address, 0 and 0 for node ``n``, and it returns on
+   ``ring_out`` with the register in byte 2 and the acknowledge in bit 0 of
+   byte 3.
+#. Assert ``rst_n``, set ``mbist_mode`` to 0, hold the reset for the minimum
+   length and release it. Keep ``ring_rst_n`` at 1 from here on, because it
+   clears the results.
+#. Read BIST_FAIL (0x04) and BIST_TESTED (0x05) at each of the five nodes.
+
+A macro passes when its BIST_TESTED bit is 1 and its BIST_FAIL bit is 0, and
+a macro that was never compared reads as not tested. A clean run therefore
+reads 0xFF and 0x00 at every node. Bit ``m`` of each register is the macro
+that the ring map in :doc:`interface` (section Ring map) gives for that node,
+and the same map holds the parity flags (PAR_DATA, PAR_ADDR) of functional
+mode. The results are cleared when a new run starts.
+
+The run takes 5,120 operation cycles and finishes within 5,200 ``clk`` cycles
+of the release, about 4.7 us at 1.1 GHz, against the 12,000 allowed. On the
+RTL the bench saw BIST_DONE at every node 5,382 cycles after the release,
+polling included (``mbist`` run, bench check of the ``top-route-6``
+sign-off). Its ``mbist_fault`` run shows that a stuck bit sets exactly its
+macro's fail bit.
+
+Scan
+----
+
+The 72 chains are traced through the final netlists by
+``scripts/scan_table.py``, which uses the tracer of
+``scripts/scan_chains.py``. Each chain has its own ``scan_in`` and
+``scan_out`` bit, of the same number, on the west edge. A chain that inverts
+delivers the complement of what was shifted in.
+
+.. include:: scan_chains.rst
+
+To shift, do the following.
+
+#. Assert ``rst_n`` and ``ring_rst_n``, set ``scan_mode`` and ``scan_en`` to 1
+   and ``mbist_mode`` to 0, and bring both clocks to 100 MHz on one waveform.
+#. Release both resets and hold them at 1 while you shift.
+#. Shift one bit a cycle on every chain. Change ``scan_in`` no earlier than
+   the rising edge and at most 4 ns after it, and strobe ``scan_out`` in the
+   last 4 ns before the next rising edge. Both times count from the clock's
+   mean arrival at the registers, about 0.5 ns after the pin at SS (see
+   `Clocks`_). A full load takes as many cycles as the longest chain has
+   flops.
+#. To leave, assert both resets, set ``scan_en`` and ``scan_mode`` to 0,
+   return the clocks to their functional rates and release the resets after
+   the minimum length.
+
+These budgets come from ``constraints/cr_top.shift.sdc`` (see `Port
+budgets`_). The stream and column ports keep their functional budgets in
+shift mode. The scan shift simulation (``scripts/scan_shift_sim.sh``, which
+``make signoff`` runs on the final databases) shifts a pattern through every
+chain of a routed netlist in Icarus and compares it at ``scan_out``. It
+passed on ``top-route-6`` and on ``slice-route-3``, whose netlist
+``slice-vias-1`` keeps.
+
+Sign-off status
+---------------
+
+The design is not signed off. This section holds the figures that the next
+runs replace, each with its run, as ``README.md`` and ``runs/README.rst``
+record them. Both levels are routed to GDS and have a whole sign-off run.
+The top's GDS (``build/cr_top/results/6_final.gds``) holds the slices'
+layout, and both levels pass sign-off's drc and lvs checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Checks passed
+     - Open
+   * - ``cr_slice``
+     - ``slice-vias-1``
+     - SIGNOFF OPEN
+     - 24, drc, lvs, ir and crossings among them
+     - slack, clocks, electrical
+   * - ``cr_top``
+     - ``top-route-6``
+     - SIGNOFF OPEN
+     - 26, drc, lvs, clocks, electrical, rtl and gatesim among them
+     - slack, ir, levels (the slice's OPEN)
+
+The open items stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 16 30
+
+   * - Level
+     - Item
+     - Limit
+     - Run
+   * - ``cr_slice``
+     - setup -4.9 ps at SS on 3 of 4,169 endpoints (func), 2 in mbist
+     - 0
+     - ``slice-route-3``, kept by ``slice-vias-1``
+   * - ``cr_slice``
+     - clock slew 67 ps at TT on 15 of 1,900 clock pins
+     - 60 ps
+     - ``slice-route-3``, kept by ``slice-vias-1``
+   * - ``cr_slice``
+     - signal slew 0.36 ns at SS on one pin
+     - 0.32 ns
+     - ``slice-route-3``, kept by ``slice-vias-1``
+   * - ``cr_top``
+     - setup -4.2 ps at SS on 3 endpoints into the launch register (func,
+       mbist)
+     - 0
+     - ``top-route-6``
+   * - ``cr_top``
+     - hold -3.8 ps at FF from ``scan_in`` into the slices' scan inputs (func,
+       mbist)
+     - 0
+     - ``top-route-6``
+   * - ``cr_top``
+     - hold -7.1 ps at FF in shift, ``act_valid`` into the line buffer's FIFO
+       count
+     - 0
+     - ``top-route-6``
+   * - ``cr_top``
+     - static drop on VSS 3.88%
+     - 2.5%
+     - ``top-route-6``
+
+Flat timing of both levels with the sign-off netlists and parasitics
+(``make check-timing``) covers the paths between the levels, which neither
+sign-off run sees whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - ``bc_*`` hops, setup / hold (ps)
+     - Run
+   * - func
+     - -4.9 (inside ``u_slice2``)
+     - -3.4 (``u_linebuf.u_ram3`` write data)
+     - +44.8 / +0.9
+     - ``top-route-6`` with ``slice-vias-1``
+   * - mbist
+     - -4.9
+     - -2.7 (a hub's scan input)
+     - +44.8 / +0.9
+     - ``top-route-6`` with ``slice-vias-1``
+   * - shift
+     - +111.9
+     - -3.4
+     - met / +0.9
+     - ``top-route-6`` with ``slice-vias-1``
+
+The following were not run or not checked:
+
+- Flat timing at TT.
+- The changes between modes, and the capture cycle of a scan test
+  (``scan_mode`` at 1, ``scan_en`` at 0), which is in none of the sign-off
+  modes. Scan mode is simulated on the routed netlists only, in shift.
+- The tile's supply network, bumps and package. The drop figures assume ideal
+  sources at the feed points.
