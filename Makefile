@@ -53,18 +53,28 @@ SIGNOFF_FINAL_DBS = CHECKS_SLICE_DB=$(CURDIR)/build/cr_slice/results/6_final.odb
 
 .PHONY: signoff-slice signoff-top signoff-checks
 
+# The slice's views are made from its final database once it exists, since
+# the view rules pick their source when make reads this file. The slice's
+# sign-off then runs beside the top's build, with its output in a log.
 signoff:
 	status=0; \
-	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) slice-final && $(MAKE) slice-views || status=1; \
+	mkdir -p $(SIGNOFF_OUT); \
+	$(MAKE) signoff-slice > $(SIGNOFF_OUT)/signoff-slice.log 2>&1 & slice_job=$$!; \
 	$(MAKE) signoff-top || status=1; \
+	wait $$slice_job || status=1; \
+	tail -n 30 $(SIGNOFF_OUT)/signoff-slice.log; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 
-signoff-slice: slice-final slice-views
+signoff-slice: slice-final
+	$(MAKE) slice-views
 	signoff run signoff/cr_slice.toml -j $(JOBS) --out $(SIGNOFF_OUT)/cr_slice
 
 # The feed points are committed for sign-off; they must match the grid's.
-signoff-top: slice-views top-final
+signoff-top: slice-final
+	$(MAKE) slice-views
+	$(MAKE) top-final
 	cmp build/cr_top/results/cr_top.power_sources.toml signoff/cr_top.power_sources.toml
 	signoff run signoff/cr_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/cr_top
 
