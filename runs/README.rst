@@ -173,6 +173,33 @@ the cause and what followed.
      - 0
      - 0 after 13 iterations (39 minutes)
      - 5,456 (62.10% of the core with macros)
+   * - ``slice-cts-3``
+     - cr_slice
+     - clock tree with the staging macros one tree level early and 16 ps of hold margin; stopped after the tree's repair
+     - +11.5 (after the tree's repair, margin 40)
+     - 0
+     - +16 (margin)
+     - not run
+     - not run
+     - 1,766 hold buffers
+   * - ``top-synth-mapgen``
+     - cr_top
+     - synthesis with the map generator's ROMs mapped to logic; sign-off rtl on its netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 31,180 (synthesis, +0.03%)
+   * - ``top-grid-jumpers``
+     - cr_top
+     - drop analysis of top-route-6's database with and without the M3 jumpers (flow's analysis, VSS)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 slice-synth-lanes
 -----------------
@@ -743,4 +770,79 @@ The top's 24 scan chains shifted clean on the routed netlist
 (``make check-scan-top``), and ``scripts/measure_targets.tcl`` passed: no
 macro overlap, 10.08 um channels, 0% SLVT, clk insertion 580 ps mean (545
 to 619 ps) and 73.6 ps of skew over the top's 6,123 flops at SS.
+
+slice-cts-3
+-----------
+
+The slice was rebuilt from synthesis with three changes, and stopped after
+the clock tree's repair to read where its hold buffers went. Each staging
+macro now hangs on a BUFx12 of its own, fed from the net two levels above
+its nearest register leaf (``cr_buffer_macro_clocks`` in
+``flow/lib/macro_clocks.tcl``). In slice-vias-1 the macros were the latest
+clock sinks (401 ps at SS, against 255 to 400 ps for the registers), while
+their write paths had 153.6 ps and their read paths 85.2 ps of setup at SS.
+The scan flops may now be sized (SDFH is no longer in ``DONT_USE_CELLS``;
+synthesis of the slice gave a byte-identical netlist with the change), and
+the hold margin went from 10 to 16 ps for flat timing.
+
+The tree's repair inserted 1,766 hold buffers, against 1,381 in slice-vias-1
+at the same stage. Sorted by what each buffer drives::
+
+    load                      slice-vias-1   slice-cts-3
+    scan input (SI)                    333           574
+    chain of hold buffers              268           545
+    data input (D)                     304           304
+    other logic                        474           343
+    macro input                          2             0
+
+So the macros' inputs were not where the hold buffers went, in either run;
+the scan inputs were, and 6 ps more margin on those short Q to SI hops cost
+about 500 buffers. Flat timing's hold miss of top-route-6 (-3.4 ps at FF)
+had been read as inside a slice, but its endpoint is the top's own
+line-buffer macro (``u_linebuf/u_ram3/u_macro/wd_in[26]``), and the slice's
+own sign-off met hold. The margin went back to 10 ps, and the top's hold
+margin went from 10 to 15 ps instead. The run was stopped there; the clean
+run below rebuilt the slice from synthesis.
+
+top-synth-mapgen
+----------------
+
+The seven flops of the map generator that sign-off's rtl could not match
+(top-route-6) were not recoded by the FSM passes, which find no state
+machine in ``cr_map_gen``: ``read_slang`` turns ``block_room()`` into two
+small ROMs, ``memory_dff`` takes the ``groups`` register as a ROM's read
+address, and ``memory_map`` rebuilds that read port as seven unnamed flops
+that hold ``block_room(groups)`` (``_928_`` to ``_934_``). The top's
+synthesis hook now maps the module's ROMs to logic first, and stops if one
+is left. With the wildcard ``[[retimed]]`` entry removed, sign-off's rtl
+passed on the new synthesis netlist (7 of 7 items, 6,392 of 6,592 next
+states proved, no difference in 64 x 20,000 random cycles). The netlist
+grew by 73 cells and 10.16 um2 (0.03%), and has 7 flops fewer.
+
+top-grid-jumpers
+----------------
+
+The VSS drop of top-route-6 (27.1 mV at sign-off) sat in the bottom row
+under the first line-buffer group, at x = 100 to 160 um. There the act_data
+pins stand on M5 every 0.432 um along the south edge, and pdngen stopped each
+M5 strap 0.5 um above the edge to keep clear of them, so the bottom VSS rail
+had no via over those 60 um and was fed along M1 and M2 from its ends::
+
+    VSS M5 103.056 0.787 103.176 5.693      (strap under the macro group)
+    VSS M5  97.656 0.247  97.776 75.353     (strap outside it)
+
+The same happens under each line-buffer macro, where the straps stop 0.8 um
+short of the macro and the row below it had no via either.
+``cr_join_short_straps`` in ``flow/cr_top/post_pdn.tcl`` adds, for every M5
+strap end that stops short of a rail of its own net, an M3 jumper from the
+strap's nearest via stack to that rail (108 jumpers on this layout). The
+flow's drop analysis on top-route-6's database, with the jumpers added to
+it and the same sources::
+
+    without jumpers:  Worstcase IR drop: 2.22e-02 V   Percentage drop: 3.16 %
+    with jumpers:     Worstcase IR drop: 1.16e-02 V   Percentage drop: 1.66 %
+
+Sign-off read 27.1 mV where this analysis read 22.2 mV, so the next layout
+is expected near 14 mV (2.0%) at sign-off. The jumpers' DRC is judged on
+the next routed layout.
 
