@@ -22,6 +22,7 @@ include flow/flow.mk
 include flow/cr_top/top.mk
 include scripts/checks.mk
 include doc/doc.mk
+include flow/handoff.mk
 
 # sign-off on the RTL
 bench:
