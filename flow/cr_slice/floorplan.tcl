@@ -66,9 +66,13 @@ set core_top [expr {$margin + $core_height}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$core_right + $margin}] [expr {$core_top + $margin}]]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_right $core_top]
 
-# place the macro row across the middle
+# Place the macro row across the middle, at a height on the 2.16 um grid
+# that the rows (0.27 um) and the M4 tracks (0.048 um) share. One row off
+# it, the macros' M4 pins stand 30 nm off the tracks, and detailed routing
+# stopped on pins of u_bank_a.u_ram3 that it could not reach (DRT-0255).
 set channel [expr {floor(($core_width - 8 * $macro_width) / 4.0 * $dbu) / $dbu}]
-set row_y [expr {$margin + round(($core_height - $macro_height) / 2.0 / $row_height) * $row_height}]
+set macro_grid 2.16
+set row_y [expr {$margin + round(($core_height - $macro_height) / 2.0 / $macro_grid) * $macro_grid}]
 place_macro_row $macros {MY R0 MY R0 MY R0 MY R0} \
   [list $channel 0 $channel 0 $channel 0 $channel 0] $margin $row_y
 
