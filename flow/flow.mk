@@ -132,4 +132,4 @@ slice-views-check: $(SLICE_VIEWS)
 slice-final-image: slice-final
 	klayout -zz -r $(PROJECT_DIR)/flow/layout_image.py \
 		-rd gds_file=$(SLICE_WORK)/results/6_final.gds \
-		-rd png_file=$(SLICE_WORK)/reports/6_final.png
+		-rd hide_from=60 -rd png_file=$(SLICE_WORK)/reports/6_final.png

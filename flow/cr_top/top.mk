@@ -54,4 +54,4 @@ top-repair-estimate: top-place
 top-final-image: top-final
 	klayout -zz -r $(TOP_PROJECT_DIR)/flow/layout_image.py \
 		-rd gds_file=$(TOP_WORK)/results/6_final.gds \
-		-rd png_file=$(TOP_WORK)/reports/6_final.png
+		-rd hide_from=60 -rd png_file=$(TOP_WORK)/reports/6_final.png
