@@ -85,4 +85,5 @@ signoff-checks:
 	$(MAKE) check-scan-slice check-scan-top $(SIGNOFF_FINAL_DBS) || status=1; \
 	$(MAKE) check-targets-slice check-targets-top $(SIGNOFF_FINAL_DBS) || status=1; \
 	$(MAKE) check-timing || status=1; \
+	$(MAKE) check-gate-mbist check-scan-flat || status=1; \
 	exit $$status

@@ -14,7 +14,8 @@ CHECKS_MODES ?= func mbist shift
 CHECKS_CORNERS ?= slow fast
 
 .PHONY: check-reset check-scan-slice check-scan-top \
-	check-timing check-timing-flow check-timing-placed check-targets-slice check-targets-top checks-selftest
+	check-timing check-timing-flow check-timing-placed check-targets-slice check-targets-top checks-selftest \
+	check-gate-mbist check-scan-flat check-gate-selftest
 
 # simulate the reset of the RTL in four states
 check-reset:
@@ -83,3 +84,18 @@ check-targets-top:
 checks-selftest:
 	$(call checks-write-netlist,$(CHECKS_TOP_DB),$(CHECKS_WORK)/selftest_top/cr_top.v)
 	cd $(CHECKS_ROOT) && scripts/checks_selftest.sh $(CHECKS_SLICE_DB) $(CHECKS_WORK)/selftest_top/cr_top.v
+
+# MBIST and scan shift on the flat routed netlist
+CHECKS_GATE_TOP ?= $(CHECKS_SIGNOFF)/cr_top/layout/final.v
+CHECKS_GATE_SLICE ?= $(CHECKS_SIGNOFF)/cr_slice/layout/final.v
+CHECKS_GATE_WORK := $(CHECKS_WORK)/gate
+
+check-gate-mbist:
+	cd $(CHECKS_ROOT) && scripts/gate_mbist.sh $(CHECKS_GATE_TOP) $(CHECKS_GATE_SLICE) --out $(CHECKS_GATE_WORK)/mbist
+
+check-scan-flat:
+	cd $(CHECKS_ROOT) && scripts/scan_flat.sh $(CHECKS_GATE_TOP) $(CHECKS_GATE_SLICE) --out $(CHECKS_GATE_WORK)/scan
+
+# make both fail on their bad inputs
+check-gate-selftest:
+	cd $(CHECKS_ROOT) && scripts/gate_selftest.sh $(CHECKS_GATE_TOP) $(CHECKS_GATE_SLICE) $(CHECKS_GATE_WORK)/selftest
