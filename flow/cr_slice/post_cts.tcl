@@ -1,12 +1,10 @@
 # cr_slice timing after the clock tree
 
-# Hang each staging macro on a buffer of its own, two levels above the
-# nearest register leaf, so that it is clocked about one tree level (45 ps
-# at SS) ahead of the registers. The macro model needs 50 ps of hold at its
-# inputs, which took most of the 1,274 hold buffers with the macros hung on
-# the leaves themselves, while the read paths had 85 ps of setup to spare
-# and the write paths 153 ps (slice-vias-1).
-cr_buffer_macro_clocks clkbuf_leaf_*_clk_regs 2 BUFx12_ASAP7_75t_R
+# Clock the staging macros from a branch of their own off the register
+# tree's root, about one tree level (45 ps at SS) ahead of the registers.
+# The macro model needs 50 ps of hold at its inputs, while the read paths
+# had 85 ps of setup to spare and the write paths 153 ps (slice-vias-1).
+cr_branch_macro_clocks clkbuf_0_clk_regs BUFx12_ASAP7_75t_R
 
 # split the ring_clk leaves that span the block
 source $::env(CR_FLOW_DIR)/lib/clock_leaves.tcl

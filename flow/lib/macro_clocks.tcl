@@ -73,3 +73,49 @@ proc cr_buffer_macro_clocks {leaf_buffer_pattern levels_up buffer_cell} {
   }
   global_connect
 }
+
+# Give the detached pins a branch of their own off the root net: one buffer
+# beside the root's driver, and under it a buffer beside each macro. Hung
+# lower in the tree, each macro's wire loaded the branch it joined and made
+# that branch's registers late, so the slice's port registers spread 54 ps
+# about their mean against 45.5 ps (clean-1).
+proc cr_branch_macro_clocks {root_buffer buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [$block findInst $root_buffer]
+  if {$root eq "NULL"} {
+    error "macro_clocks: no root buffer $root_buffer"
+  }
+  set root_net [[$root findITerm Y] getNet]
+  set master [[ord::get_db] findMaster $buffer_cell]
+
+  # branch buffer beside the root's driver
+  lassign [$root getLocation] root_x root_y
+  set branch [odb::dbInst_create $block $master clkbuf_macro_branch]
+  set branch_net [odb::dbNet_create $block clknet_macro_branch]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect $root_net
+  [$branch findITerm Y] connect $branch_net
+  $branch setLocation $root_x [expr {$root_y + round(0.27 * $dbu)}]
+  $branch setPlacementStatus PLACED
+
+  # one buffer just outside each macro's pin edge
+  set count 0
+  foreach pin $::cr_macro_clock_pins {
+    lassign [$pin getAvgXY] ok x y
+    set macro [$pin getInst]
+    set box [$macro getBBox]
+    set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$count]
+    set net [odb::dbNet_create $block clknet_macro_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch_net
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {$x + $side * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    puts "macro_clocks: [$macro getName] on clkbuf_macro_$count under clkbuf_macro_branch"
+    incr count
+  }
+  global_connect
+}
