@@ -201,6 +201,24 @@ the cause and what followed.
      - 
      - 
 
+   * - ``clean-fail-1``
+     - cr_slice
+     - clean ``make signoff`` at a3e1e29; detailed routing stopped (DRT-0255)
+     - +34.1 (after the tree's repair)
+     - 
+     - 
+     - 0
+     - stopped
+     - 1,297 hold buffers
+   * - ``clean-1``
+     - cr_slice
+     - clean ``make signoff`` at 7c52bfe: slice to GDS and its sign-off run; stopped while the top was placed
+     - -14.0 (sign-off, func at SS, 4 endpoints)
+     - -30.9
+     - met
+     - 0
+     - 0 after 7 iterations
+     - 
 slice-synth-lanes
 -----------------
 
@@ -845,4 +863,40 @@ it and the same sources::
 Sign-off read 27.1 mV where this analysis read 22.2 mV, so the next layout
 is expected near 14 mV (2.0%) at sign-off. The jumpers' DRC is judged on
 the next routed layout.
+
+clean-fail-1 and clean-1
+------------------------
+
+The first clean ``make signoff`` (a new clone, build/ empty) rebuilt the
+slice from synthesis. Synthesis of the current RTL gave 4.4 um2 more cells
+than the netlist of slice-route-3, so the outline grew by one row (core
+102.816 x 102.870 um, die 11,484 um2 against the goal of 11,500), and the
+macro row moved from y 32.400 to 32.670 um. There the macros' M4 pins stood
+30 nm off the M4 tracks, and detailed routing stopped at the first pins it
+could not reach::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_bank_a.u_collar3.ram_rdata\[18\] in worker of routeBox ( 87780 39900 ) ( 91770 43890 ).
+    Failed to find a path between pin u_bank_a.u_ram3.u_macro/rd_out[0] and source aps:
+
+The floorplan now rounds the macro row's height to the 2.16 um grid that the
+rows (0.27 um) and the M4 tracks (0.048 um) share. With it the second clean
+run (clean-1) routed the slice clean in 7 iterations. The macro via change
+ran after the grid for the first time, and sign-off's drc and lvs passed on
+it. The slice's sign-off run::
+
+    PASS  electrical (but for the pending row of the slew it fixed)
+    OPEN  slack   setup/func/SS: -13.956 ps, lane_data_q[243] to gen_column[15].u_column.assembly_cur[3]; 4 of 4169 endpoints
+    FAIL  clocks  port_skew/func/SS/clk: 54.3 ps (at most 45.45), gen_column[7].u_column.cur_lane[0] at 384.2, mean 329.9; 28 of 970 port registers over
+    PASS  ir, drc, lvs, rtl, equiv, routing, coverage and the rest
+
+The clock slew at TT (67 ps in slice-vias-1) and the signal slew (0.36 ns)
+are gone, so their pending rows went. The port skew was new. The late
+registers sat under the tree's third-level buffers that now also drove the
+macros' buffers (three of them on ``clknet_3_4_0_clk_regs``), whose wires
+across the macro row slowed those branches. The macros now take a branch of
+their own off the tree's root (``cr_branch_macro_clocks``), which loads the
+root's four branches alike. The setup miss runs through weak drivers on
+long wires (an INVx2 into 24 fF at 200 ps of slew, an AO32x1 into 15 fF at
+244 ps), which the repair after global routing read as met. The run was
+stopped while the top was placed, and the clean run was started again.
 
