@@ -22,6 +22,7 @@ include flow/flow.mk
 include flow/cr_top/top.mk
 include scripts/checks.mk
 include doc/doc.mk
+include flow/eco.mk
 include flow/handoff.mk
 
 # sign-off on the RTL
@@ -49,17 +50,18 @@ clean:
 	rm -rf build/cr_slice build/cr_top build/signoff
 
 # every level to GDS, then the whole sign-off and the project's own checks
-SIGNOFF_FINAL_DBS = CHECKS_SLICE_DB=$(CURDIR)/build/cr_slice/results/6_final.odb \
+SIGNOFF_FINAL_DBS = CHECKS_SLICE_DB=$(CURDIR)/build/cr_slice/results/6_eco.odb \
 	CHECKS_TOP_DB=$(CURDIR)/build/cr_top/results/6_final.odb
 
 .PHONY: signoff-slice signoff-top signoff-checks
 
-# The slice's views are made from its final database once it exists, since
-# the view rules pick their source when make reads this file. The slice's
+# The slice's views are made from its final database, the post-route ECO's,
+# once it exists, since the view rules pick their source when make reads
+# this file. The slice's
 # sign-off then runs beside the top's build, with its output in a log.
 signoff:
 	status=0; \
-	$(MAKE) slice-final && $(MAKE) slice-views || status=1; \
+	$(MAKE) slice-final && $(MAKE) slice-eco && $(MAKE) slice-views || status=1; \
 	mkdir -p $(SIGNOFF_OUT); \
 	$(MAKE) signoff-slice > $(SIGNOFF_OUT)/signoff-slice.log 2>&1 & slice_job=$$!; \
 	$(MAKE) signoff-top || status=1; \
@@ -69,11 +71,13 @@ signoff:
 	exit $$status
 
 signoff-slice: slice-final
+	$(MAKE) slice-eco
 	$(MAKE) slice-views
 	signoff run signoff/cr_slice.toml -j $(JOBS) --out $(SIGNOFF_OUT)/cr_slice
 
 # The feed points are committed for sign-off; they must match the grid's.
 signoff-top: slice-final
+	$(MAKE) slice-eco
 	$(MAKE) slice-views
 	$(MAKE) top-final
 	cmp build/cr_top/results/cr_top.power_sources.toml signoff/cr_top.power_sources.toml

@@ -15,7 +15,7 @@ doc-tables: doc-pins doc-scan
 
 # outline and pins of both levels from their final DEFs
 doc-pins:
-	cd $(DOC_ROOT) && python3 scripts/pin_table.py $(DOC_SLICE_RESULTS)/6_final.def \
+	cd $(DOC_ROOT) && python3 scripts/pin_table.py $(DOC_SLICE_RESULTS)/6_eco.def \
 		--run $(DOC_SLICE_RUN) --out doc/pins_cr_slice.rst
 	cd $(DOC_ROOT) && python3 scripts/pin_table.py $(DOC_TOP_RESULTS)/6_final.def \
 		--run $(DOC_TOP_RUN) --place cr_slice --out doc/pins_cr_top.rst
@@ -23,7 +23,7 @@ doc-pins:
 # scan chains of both levels from their final databases
 doc-scan:
 	cd $(DOC_ROOT) && python3 scripts/scan_table.py \
-		--slice $(DOC_SLICE_RESULTS)/6_final.odb --slice-run $(DOC_SLICE_RUN) \
+		--slice $(DOC_SLICE_RESULTS)/6_eco.odb --slice-run $(DOC_SLICE_RUN) \
 		--top $(DOC_TOP_RESULTS)/6_final.odb --top-run $(DOC_TOP_RUN) \
 		--work $(DOC_WORK) --out doc/scan_chains.rst
 
@@ -39,24 +39,24 @@ DOC_MOVE_PIN := !done && /USE SIGNAL/ { armed = 1 } \
 
 doc-selftest:
 	mkdir -p $(DOC_ROOT)/$(DOC_BAD)
-	cd $(DOC_ROOT) && python3 scripts/pin_table.py $(DOC_SLICE_RESULTS)/6_final.def \
+	cd $(DOC_ROOT) && python3 scripts/pin_table.py $(DOC_SLICE_RESULTS)/6_eco.def \
 		--run selftest --out $(DOC_BAD)/good.rst
 	cd $(DOC_ROOT) && test -s $(DOC_WORK)/cr_slice.v || { echo "doc-selftest: FAIL no $(DOC_WORK)/cr_slice.v, run make doc-scan first"; exit 1; }
 
 # damage one thing in each copy
-	cd $(DOC_ROOT) && head -n -1 $(DOC_SLICE_RESULTS)/6_final.def > $(DOC_BAD)/cut.def
+	cd $(DOC_ROOT) && head -n -1 $(DOC_SLICE_RESULTS)/6_eco.def > $(DOC_BAD)/cut.def
 	cd $(DOC_ROOT) && sed '0,/+ DIRECTION INPUT/s//+ DIRECTION INPUT + SHAPE ABUTMENT/' \
-		$(DOC_SLICE_RESULTS)/6_final.def > $(DOC_BAD)/keyword.def
-	cd $(DOC_ROOT) && awk '$(DOC_MOVE_PIN)' $(DOC_SLICE_RESULTS)/6_final.def > $(DOC_BAD)/inside.def
+		$(DOC_SLICE_RESULTS)/6_eco.def > $(DOC_BAD)/keyword.def
+	cd $(DOC_ROOT) && awk '$(DOC_MOVE_PIN)' $(DOC_SLICE_RESULTS)/6_eco.def > $(DOC_BAD)/inside.def
 	cd $(DOC_ROOT) && sed -E '0,/^PINS [0-9]+ ;/s//PINS 1 ;/' \
-		$(DOC_SLICE_RESULTS)/6_final.def > $(DOC_BAD)/count.def
+		$(DOC_SLICE_RESULTS)/6_eco.def > $(DOC_BAD)/count.def
 	cd $(DOC_ROOT) && sed 's/(scan_in\[3\])/(1'"'"'b0)/' $(DOC_WORK)/cr_slice.v > $(DOC_BAD)/chain.v
 
 # run each script on its bad inputs
 	@cd $(DOC_ROOT) && status=0; \
 	for bad in cut keyword inside count; do \
 	  echo "doc-selftest: $$bad.def must fail"; \
-	  if cmp -s $(DOC_BAD)/$$bad.def $(DOC_SLICE_RESULTS)/6_final.def; then \
+	  if cmp -s $(DOC_BAD)/$$bad.def $(DOC_SLICE_RESULTS)/6_eco.def; then \
 	    echo "doc-selftest: FAIL $$bad.def is not damaged"; status=1; \
 	  elif python3 scripts/pin_table.py $(DOC_BAD)/$$bad.def --run selftest --out $(DOC_BAD)/$$bad.rst; then \
 	    echo "doc-selftest: FAIL pin_table.py passed $$bad.def"; status=1; \

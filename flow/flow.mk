@@ -5,7 +5,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # cr_slice work folders
+# The slice's final database is the post-route ECO's (flow/eco.mk).
 SLICE_WORK := $(PROJECT_DIR)/build/cr_slice
+SLICE_FINAL := 6_eco
 SLICE_CONFIG := $(PROJECT_DIR)/flow/cr_slice/config.mk
 SLICE_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(SLICE_CONFIG) \
@@ -17,7 +19,7 @@ SLICE_FLOW = $(MAKE) -C $(FLOW_HOME) \
 
 # hook scripts that ORFS does not track
 SLICE_HOOKS := $(SLICE_CONFIG) \
-	$(wildcard $(PROJECT_DIR)/flow/lib/*.tcl) \
+	$(filter-out %/eco.tcl %/eco_report.tcl,$(wildcard $(PROJECT_DIR)/flow/lib/*.tcl)) \
 	$(PROJECT_DIR)/flow/scan/scan_insert.tcl \
 	$(PROJECT_DIR)/flow/cr_slice/floorplan.tcl \
 	$(PROJECT_DIR)/flow/cr_slice/pins.tcl \
@@ -93,7 +95,7 @@ slice-check-selftest: slice-place
 	scripts/check_floorplan_selftest.sh $(SLICE_WORK)/results/3_place.odb
 
 # slice views, from the latest database that exists
-SLICE_VIEW_STAGE ?= $(lastword 4_cts $(foreach stage,5_route 6_final,$(if $(wildcard $(SLICE_WORK)/results/$(stage).odb),$(stage))))
+SLICE_VIEW_STAGE ?= $(lastword 4_cts $(foreach stage,5_route 6_final $(SLICE_FINAL),$(if $(wildcard $(SLICE_WORK)/results/$(stage).odb),$(stage))))
 SLICE_VIEW_SOURCE := $(SLICE_WORK)/results/$(SLICE_VIEW_STAGE).odb
 SLICE_VIEW_DIR := $(SLICE_WORK)/results
 SLICE_VIEW_SDC := $(SLICE_WORK)/objects/cr_slice_views.sdc
@@ -129,7 +131,7 @@ slice-views-check: $(SLICE_VIEWS)
 
 # picture of the finished slice, drawn from its GDS
 .PHONY: slice-final-image
-slice-final-image: slice-final
+slice-final-image: slice-eco
 	klayout -zz -r $(PROJECT_DIR)/flow/layout_image.py \
-		-rd gds_file=$(SLICE_WORK)/results/6_final.gds \
+		-rd gds_file=$(SLICE_WORK)/results/$(SLICE_FINAL).gds \
 		-rd hide_from=60 -rd png_file=$(SLICE_WORK)/reports/6_final.png

@@ -12,6 +12,8 @@ HANDOFF_CORNERS := SS TT FF
 # final databases and the flow configuration of each level
 HANDOFF_RESULTS_cr_slice = $(SLICE_WORK)/results
 HANDOFF_RESULTS_cr_top = $(TOP_WORK)/results
+HANDOFF_FINAL_cr_slice = $(SLICE_FINAL)
+HANDOFF_FINAL_cr_top = 6_final
 HANDOFF_CONFIG_cr_slice = $(SLICE_CONFIG)
 HANDOFF_CONFIG_cr_top = $(TOP_CONFIG)
 
@@ -43,6 +45,7 @@ endif
 # rules pick their source database when make reads flow/flow.mk.
 handoff-build-slice:
 	$(MAKE) slice-final
+	$(MAKE) slice-eco
 	$(MAKE) slice-views
 
 handoff-build-top: handoff-build-slice
@@ -81,12 +84,12 @@ $(HANDOFF_WORK)/inputs/cr_top/%.id: handoff-force | $(HANDOFF_BUILD_cr_top)
 # 6_final.spef is older than the slice's database, whose macro vias were
 # replaced after the finish step.
 define handoff-level
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_WORK)/inputs/$(1)/6_final.gds.id
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_WORK)/inputs/$(1)/$(HANDOFF_FINAL_$(1)).gds.id
 	mkdir -p $$(@D)
-	cp $(HANDOFF_RESULTS_$(1))/6_final.gds $$@
+	cp $(HANDOFF_RESULTS_$(1))/$(HANDOFF_FINAL_$(1)).gds $$@
 
-$(HANDOFF_WORK)/$(1)/$(1).v $(HANDOFF_WORK)/$(1)/$(1).spef &: $(HANDOFF_WORK)/inputs/$(1)/6_final.odb.id $(HANDOFF_SCRIPTS)/handoff_extract.tcl
-	HANDOFF_SOURCE=$(HANDOFF_RESULTS_$(1))/6_final.odb \
+$(HANDOFF_WORK)/$(1)/$(1).v $(HANDOFF_WORK)/$(1)/$(1).spef &: $(HANDOFF_WORK)/inputs/$(1)/$(HANDOFF_FINAL_$(1)).odb.id $(HANDOFF_SCRIPTS)/handoff_extract.tcl
+	HANDOFF_SOURCE=$(HANDOFF_RESULTS_$(1))/$(HANDOFF_FINAL_$(1)).odb \
 	HANDOFF_NETLIST=$(HANDOFF_WORK)/$(1)/$(1).v \
 	HANDOFF_SPEF=$(HANDOFF_WORK)/$(1)/$(1).spef \
 	$$(call handoff-flow,$(1)) run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_extract.tcl RUN_LOG_NAME_STEM=extract
@@ -159,10 +162,10 @@ handoff: $(HANDOFF_VIEWS)
 # top timed with the slice's Liberty against flat timing (make check-timing).
 HANDOFF_FLAT = $(CHECKS_WORK)/timing/final
 
-handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/inputs/cr_slice/6_final.def.id $(HANDOFF_WORK)/inputs/cr_top/6_final.def.id
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/inputs/cr_slice/$(SLICE_FINAL).def.id $(HANDOFF_WORK)/inputs/cr_top/6_final.def.id
 	status=0; \
 	$(foreach level,$(HANDOFF_LEVELS),python3 $(HANDOFF_SCRIPTS)/handoff_pins.py --level $(level) \
-	  --lef $(HANDOFF_DIR)/$(level)/$(level).lef --def $(HANDOFF_RESULTS_$(level))/6_final.def || status=1;) \
+	  --lef $(HANDOFF_DIR)/$(level)/$(level).lef --def $(HANDOFF_RESULTS_$(level))/$(HANDOFF_FINAL_$(level)).def || status=1;) \
 	python3 $(HANDOFF_SCRIPTS)/handoff_compare.py --flat $(HANDOFF_FLAT) --mode func --corners slow fast \
 	  --top-netlist $(HANDOFF_DIR)/cr_top/cr_top.v --top-spefs $(HANDOFF_DIR)/cr_top \
 	  --slice-netlist $(HANDOFF_DIR)/cr_slice/cr_slice.v --slice-libs $(HANDOFF_DIR)/cr_slice \
@@ -172,7 +175,7 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/inputs/cr_slice/6_final.def.id $
 	exit $$status
 
 # show that the checks fail on bad inputs
-handoff-check-selftest: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/inputs/cr_slice/6_final.def.id
+handoff-check-selftest: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/inputs/cr_slice/$(SLICE_FINAL).def.id
 	python3 $(HANDOFF_SCRIPTS)/handoff_selftest.py --lef $(HANDOFF_DIR)/cr_slice/cr_slice.lef \
-	  --def $(HANDOFF_RESULTS_cr_slice)/6_final.def --flat $(HANDOFF_FLAT) --handoff $(HANDOFF_DIR) \
+	  --def $(HANDOFF_RESULTS_cr_slice)/$(SLICE_FINAL).def --flat $(HANDOFF_FLAT) --handoff $(HANDOFF_DIR) \
 	  --work $(HANDOFF_WORK)/selftest

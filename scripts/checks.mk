@@ -8,7 +8,7 @@ CHECKS_TOP_RESULTS := $(CHECKS_ROOT)/build/cr_top/results
 # databases and netlists, override on the command line
 CHECKS_SLICE_DB ?= $(CHECKS_SLICE_RESULTS)/3_place.odb
 CHECKS_TOP_DB ?= $(CHECKS_TOP_RESULTS)/3_place.odb
-CHECKS_SLICE_FINAL ?= $(CHECKS_SLICE_RESULTS)/6_final
+CHECKS_SLICE_FINAL ?= $(CHECKS_SLICE_RESULTS)/6_eco
 CHECKS_TOP_FINAL ?= $(CHECKS_TOP_RESULTS)/6_final
 CHECKS_MODES ?= func mbist shift
 CHECKS_CORNERS ?= slow fast

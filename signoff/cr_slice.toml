@@ -5,8 +5,8 @@ design = "designs/cr_slice.json"
 
 [files]
 synth = "build/cr_slice/results/1_2_yosys.v"
-odb = "build/cr_slice/results/6_final.odb"
-gds = "build/cr_slice/results/6_final.gds"
+odb = "build/cr_slice/results/6_eco.odb"
+gds = "build/cr_slice/results/6_eco.gds"
 
 [[macro]]
 name = "fakeram7_256x34"

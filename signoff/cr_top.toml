@@ -16,7 +16,7 @@ model = ["tb/models/fakeram7_256x34.sv"]
 [[macro]]
 name = "cr_slice"
 lef = "build/cr_slice/results/cr_slice.lef"
-gds = "build/cr_slice/results/6_final.gds"
+gds = "build/cr_slice/results/6_eco.gds"
 lib = { slow = "build/cr_slice/results/cr_slice_slow.lib", typical = "build/cr_slice/results/cr_slice_typical.lib", fast = "build/cr_slice/results/cr_slice_fast.lib" }
 
 # Scan is stitched after placement; the RTL's scan outputs are tied low.

@@ -56,7 +56,7 @@ CR_SLICE_FAST_LIB = $(CR_SLICE_VIEWS)/cr_slice_fast.lib
 CR_RAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 CR_RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 export ADDITIONAL_LEFS = $(CR_RAM_LEF) $(CR_SLICE_LEF)
-export ADDITIONAL_GDS = $(CR_SLICE_VIEWS)/6_final.gds
+export ADDITIONAL_GDS = $(CR_SLICE_VIEWS)/6_eco.gds
 export ADDITIONAL_LIBS = $(CR_RAM_LIB) $(CR_SLICE_SLOW_LIB)
 
 # Let ABC build the adders. The platform's adder map gives ripple chains of

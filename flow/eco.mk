@@ -1,0 +1,91 @@
+# finke-cr post-route ECO targets
+
+ECO_PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+
+ECO_SCRIPT ?= $(ECO_PROJECT_DIR)/flow/lib/eco.tcl
+ECO_REPORT_SCRIPT ?= $(ECO_PROJECT_DIR)/flow/lib/eco_report.tcl
+ECO_THREADS ?= 4
+
+# margins in ps and percent
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 10
+ECO_SLEW_MARGIN ?= 15
+ECO_CAP_MARGIN ?= 15
+
+# work folders, which a trial points at a copy
+SLICE_ECO_WORK ?= $(ECO_PROJECT_DIR)/build/cr_slice
+TOP_ECO_WORK ?= $(ECO_PROJECT_DIR)/build/cr_top
+
+# Parasitics of the source database, one file a corner. The default is the
+# flow's own extraction; sign-off's parasitics/SS.spef and FF.spef of the
+# same database may be given instead.
+SLICE_ECO_SPEF_SLOW ?= $(SLICE_ECO_WORK)/results/6_final.spef
+SLICE_ECO_SPEF_FAST ?= $(SLICE_ECO_WORK)/results/6_final.spef
+TOP_ECO_SPEF_SLOW ?= $(TOP_ECO_WORK)/results/6_final.spef
+TOP_ECO_SPEF_FAST ?= $(TOP_ECO_WORK)/results/6_final.spef
+
+# mode constraints for the timing report
+SLICE_ECO_REPORT_SDC ?= $(ECO_PROJECT_DIR)/constraints/cr_slice.func.sdc
+TOP_ECO_REPORT_SDC ?= $(ECO_PROJECT_DIR)/constraints/cr_top.func.sdc
+
+# The stage runs in folders of its own under the work folder, so that the
+# final report and the GDS step find 6_1_fill.odb and write 6_final.* there
+# without touching the level's own results, objects or logs.
+# $(1) design configuration, $(2) work folder
+eco_flow = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(1) \
+	WORK_HOME=$(2) \
+	RESULTS_DIR=$(2)/results/eco \
+	LOG_DIR=$(2)/logs/eco \
+	REPORTS_DIR=$(2)/reports/eco \
+	OBJECTS_DIR=$(2)/objects/eco \
+	NUM_CORES=$(ECO_THREADS)
+
+# $(1) design configuration, $(2) work folder, $(3) slow SPEF, $(4) fast SPEF
+define eco_stage
+	mkdir -p $(2)/results/eco
+	ECO_SOURCE=$(2)/results/6_final.odb ECO_SOURCE_SDC=$(2)/results/6_final.sdc \
+	ECO_SPEF_SLOW=$(3) ECO_SPEF_FAST=$(4) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	$(call eco_flow,$(1),$(2)) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco
+	cp $(2)/results/eco/6_1_fill.sdc $(2)/results/eco/6_final.sdc
+	$(call eco_flow,$(1),$(2)) do-6_report do-gds
+	for ext in odb def gds v spef sdc; do \
+		cp $(2)/results/eco/6_final.$$ext $(2)/results/6_eco.$$ext || exit 1; \
+	done
+endef
+
+.PHONY: slice-eco top-eco slice-eco-report top-eco-report
+
+slice-eco: $(SLICE_ECO_WORK)/results/6_eco.odb
+
+top-eco: $(TOP_ECO_WORK)/results/6_eco.odb
+
+$(SLICE_ECO_WORK)/results/6_eco.odb: $(SLICE_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT)
+	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_slice/config.mk,$(SLICE_ECO_WORK),$(SLICE_ECO_SPEF_SLOW),$(SLICE_ECO_SPEF_FAST))
+
+$(TOP_ECO_WORK)/results/6_eco.odb: $(TOP_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT)
+	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_top/config.mk,$(TOP_ECO_WORK),$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST))
+
+# Time the source and the ECO result in one session a corner, with the
+# mode's constraints, as sign-off does.
+# $(1) design configuration, $(2) work folder, $(3) slow SPEF, $(4) fast SPEF, $(5) SDC
+define eco_report
+	$(call eco_flow,$(1),$(2)) run RUN_SCRIPT=$(ECO_REPORT_SCRIPT) RUN_LOG_NAME_STEM=6_eco_report_source_slow \
+		CORNERS=slow ECO_REPORT_LABEL=source ECO_REPORT_ODB=$(2)/results/6_final.odb ECO_REPORT_SPEF=$(3) ECO_REPORT_SDC=$(5)
+	$(call eco_flow,$(1),$(2)) run RUN_SCRIPT=$(ECO_REPORT_SCRIPT) RUN_LOG_NAME_STEM=6_eco_report_source_fast \
+		CORNERS=fast ECO_REPORT_LABEL=source ECO_REPORT_ODB=$(2)/results/6_final.odb ECO_REPORT_SPEF=$(4) ECO_REPORT_SDC=$(5)
+	$(call eco_flow,$(1),$(2)) run RUN_SCRIPT=$(ECO_REPORT_SCRIPT) RUN_LOG_NAME_STEM=6_eco_report_eco_slow \
+		CORNERS=slow ECO_REPORT_LABEL=eco ECO_REPORT_ODB=$(2)/results/6_eco.odb ECO_REPORT_SPEF=$(2)/results/6_eco.spef ECO_REPORT_SDC=$(5)
+	$(call eco_flow,$(1),$(2)) run RUN_SCRIPT=$(ECO_REPORT_SCRIPT) RUN_LOG_NAME_STEM=6_eco_report_eco_fast \
+		CORNERS=fast ECO_REPORT_LABEL=eco ECO_REPORT_ODB=$(2)/results/6_eco.odb ECO_REPORT_SPEF=$(2)/results/6_eco.spef ECO_REPORT_SDC=$(5)
+	grep -h "^eco report:" $(2)/logs/eco/6_eco_report_*.log
+endef
+
+slice-eco-report: $(SLICE_ECO_WORK)/results/6_eco.odb
+	$(call eco_report,$(ECO_PROJECT_DIR)/flow/cr_slice/config.mk,$(SLICE_ECO_WORK),$(SLICE_ECO_SPEF_SLOW),$(SLICE_ECO_SPEF_FAST),$(SLICE_ECO_REPORT_SDC))
+
+top-eco-report: $(TOP_ECO_WORK)/results/6_eco.odb
+	$(call eco_report,$(ECO_PROJECT_DIR)/flow/cr_top/config.mk,$(TOP_ECO_WORK),$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST),$(TOP_ECO_REPORT_SDC))
