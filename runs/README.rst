@@ -219,6 +219,24 @@ the cause and what followed.
      - 0
      - 0 after 7 iterations
      - 
+   * - ``clean-2``
+     - cr_slice, cr_top
+     - clean ``make signoff`` at 96d8c0f: both levels to GDS; the slice's sign-off run
+     - +0.3 (slice, sign-off, func at SS)
+     - 0
+     - +7.9 (slice, sign-off at FF)
+     - 0
+     - 0 after 8 iterations (slice)
+     - 3,142 (slice)
+   * - ``slice-eco-2``
+     - cr_slice
+     - post-route ECO of clean-2's slice (make slice-eco) and its sign-off run, SIGNOFF PASS
+     - +10.6 (sign-off, func at SS)
+     - 0
+     - +9.9 (sign-off at FF)
+     - 0
+     - 0 after 5 iterations of the ECO route
+     - 3,145 (58.70% of the core with macros)
 slice-synth-lanes
 -----------------
 
@@ -899,4 +917,84 @@ root's four branches alike. The setup miss runs through weak drivers on
 long wires (an INVx2 into 24 fF at 200 ps of slew, an AO32x1 into 15 fF at
 244 ps), which the repair after global routing read as met. The run was
 stopped while the top was placed, and the clean run was started again.
+
+clean-2 and slice-eco-2
+-----------------------
+
+The clean run was started again from a new clone at 96d8c0f, with the
+macros' own clock branch. ``make signoff`` took the slice to GDS in 51
+minutes: 1,389 hold buffers at the tree's repair and 77 at global routing,
+setup +40.0 ps after the tree's repair, detailed routing clean after 8
+iterations. The slice's sign-off run passed every check it judged but two:
+setup had closed at SS (+0.3 ps) and hold at FF (+7.9 ps), so the two setup
+rows in ``signoff/pending`` had nothing left to hold (a FAIL by design), and
+``record`` compared the new cell area (3,142 um2) and wire length with the
+figures of slice-vias-1. The port registers' clock spread passed, so the
+macros' own branch off the root had cured clean-1's 54 ps::
+
+    PASS  clocks       24 of 24 items passed
+    FAIL  slack        54 of 56 items passed
+            fail pending/setup/func/SS: nothing fails under the pending row cr_slice:slack:setup/func/SS: remove the row
+    FAIL  record       15 of 17 items passed
+            fail cell_area_um2: 3142, recorded as 3069.9 (within 61.4)
+
+``make slice-eco`` (``flow/eco.mk``, ``flow/lib/eco.tcl``) then ran on that
+database, with the flow's own parasitics of each corner read from file.
+It resized 18 cells, added 35 hold buffers, rerouted 124 nets (622, 176,
+161, 2 and 0 violations) and took 29 minutes on 4 threads::
+
+    eco: before   slow  setup     0.3 ps  hold    31.7 ps
+    eco: before   fast  setup   286.8 ps  hold     7.7 ps
+    eco: repaired slow  setup    10.3 ps  hold    33.7 ps
+    eco: repaired fast  setup   286.8 ps  hold    10.0 ps
+
+The sign-off run on the ECO's database (``6_eco``, with ``--record``) is the
+first that signs the slice off::
+
+    SIGNOFF PASS cr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - slice-vias-1
+     - clean-2
+     - slice-eco-2
+   * - Setup at SS (ps)
+     - -4.9
+     - +0.3
+     - +10.6
+   * - Hold at FF (ps)
+     - +0.1
+     - +7.9
+     - +9.9
+   * - Clock slew at TT
+     - 67 ps on 15 pins (limit 60)
+     - met
+     - met
+   * - Port registers about their mean
+     - 35 ps
+     - met (45.45)
+     - met (45.45)
+   * - Cell area (um2)
+     - 3,069.9
+     - 3,142
+     - 3,144.5
+   * - Utilization with macros
+     - 58.15%
+     - 
+     - 58.70%
+   * - Verdict
+     - OPEN
+     - FAIL (stale rows, record)
+     - PASS
+
+The utilization target (56%, ``scripts/measure_targets.tcl`` allows 1 point)
+stays missed at 58.70%. The outline was sized at 56% of the placed cells
+and macros, and the locked die area (at most 11,500 um2, now 11,484) leaves
+no room to grow it; the tree, hold repair and the setup and slew margins
+add 2.6 points. Of the 1,389 hold buffers, about 450 sit on scan hops
+between flops of different clock leaves (slice-cts-3), which a chain order
+by clock leaf would mostly remove, but that saves about 35 um2 (0.3
+points), so it was not tried in this session.
 
