@@ -16,16 +16,16 @@ cr_slice,timed_endpoints,13174
 cr_slice,wire_length_um,235977
 cr_top,bench_drain_bytes_per_cycle,64
 cr_top,bench_mbist_cycles,5382
-cr_top,cell_area_um2,5455.62
-cr_top,core_area_um2,87811.8
-cr_top,die_area_um2,88149.7
+cr_top,cell_area_um2,5500.77
+cr_top,core_area_um2,87941
+cr_top,die_area_um2,88278.9
 cr_top,excepted_endpoints,358
 cr_top,exceptions,26
-cr_top,hold_slack_ns,-0.007066
+cr_top,hold_slack_ns,-0.002505
 cr_top,max_delays_ns,0.909
 cr_top,period_ns,0.909
-cr_top,power_mw,337.027
-cr_top,setup_slack_ns,-0.004237
-cr_top,synth_cells,32630
-cr_top,timed_endpoints,46024
-cr_top,wire_length_um,509341
+cr_top,power_mw,338.406
+cr_top,setup_slack_ns,5.6e-05
+cr_top,synth_cells,32703
+cr_top,timed_endpoints,45982
+cr_top,wire_length_um,513014
