@@ -239,47 +239,34 @@ budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 14 14 24
+   :widths: 34 16 16 34
 
    * - Registers
      - SS (ps)
-     - TT (ps)
      - FF (ps)
      - Run
-   * - ``cr_top``'s port registers on ``clk``, mean (spread about it)
-     - 548.6 (26.6)
-     - 387.0 (24.6)
-     - 294.3 (22.7)
-     - ``top-route-6``, sign-off clocks check
+   * - ``act_*`` registers of ``cr_top``, mean (range)
+     - 538.9 (521.5 to 573.1)
+     - 288.5 (277.3 to 317.5)
+     - ``top-clean-2`` with ``slice-eco-2``, ``make check-timing``
    * - ``col_*`` registers of ``u_slice0`` to ``u_slice3``, mean of each
-     - 551.6, 560.1, 583.7, 565.5
-     - not run
-     - 314.5, 322.4, 343.1, 327.5
-     - ``top-route-6``, ``make check-timing``
+     - 551.9, 570.1, 583.4, 574.4
+     - 315.9, 332.0, 341.0, 332.6
+     - ``top-clean-2`` with ``slice-eco-2``, ``make check-timing``
    * - ``act_*`` and ``col_*`` registers together, mean (spread about it)
-     - 556.4 (43.4)
-     - not run
-     - 312.4 (43.1)
-     - ``top-route-6``, ``make check-timing``
-   * - ``cr_top``'s port registers on ``ring_clk``, mean (spread about it)
-     - 468.3 (4.3)
-     - 327.0 (3.5)
-     - 245.2 (3.3)
-     - ``top-route-6``, sign-off clocks check
-   * - ``cr_slice``'s port registers on ``clk`` from the slice's pin, mean
-       (spread about it)
-     - 319.6 (34.8)
-     - 226.3 (31.9)
-     - 174.0 (29.4)
-     - ``slice-vias-1``, sign-off clocks check
+     - 557.7 (36.1)
+     - 313.8 (36.5)
+     - ``top-clean-2`` with ``slice-eco-2``, ``make check-timing``
 
 The spread of the port registers about their mean may be at most 45.5 ps on
-``clk`` (5% of the period) and 250 ps on ``ring_clk``. Over all 6,123 flops
-of the top, the ``clk`` insertion at SS is 580 ps on average (545 to 619 ps)
-with 73.6 ps of skew (``scripts/measure_targets.tcl``, ``top-route-6``).
-Sign-off limits the slew at every clock pin to 60 ps at TT. The top's worst
-is 57 ps (``top-route-6``), and the slice's 67 ps is open (see `Sign-off
-status`_).
+``clk`` (5% of the period) and 250 ps on ``ring_clk``. Sign-off's clocks check
+holds each level's own port registers to these limits and passed at both
+levels (``slice-eco-2``, ``top-clean-2``). Flat timing was not run at TT.
+Over all 6,116 flops of the top, the ``clk`` insertion at SS is 579.2 ps on
+average (550.7 to 629.6 ps) with 78.8 ps of skew, and over the slice's 1,799
+flops 371.1 ps (315.7 to 408.0 ps) with 92.3 ps of skew
+(``scripts/measure_targets.tcl``). Sign-off limits the slew at every clock
+pin to 60 ps at TT, and both levels meet it.
 
 Resets and modes
 ----------------
@@ -382,15 +369,15 @@ the two differ. The pad positions follow from the die size.
    * - VDD
      - 40
      - 14.355 + 50 i, i = 0 to 9
-     - 17.070 + 50 j, j = 0 to 3
+     - 17.205 + 50 j, j = 0 to 3
      - 960
-     - ``top-route-6``
+     - ``top-clean-2``
    * - VSS
      - 27
      - 39.355 + 50 i, i = 0 to 8
-     - 42.070 + 50 j, j = 0 to 2
+     - 42.205 + 50 j, j = 0 to 2
      - 648
-     - ``top-route-6``
+     - ``top-clean-2``
 
 The static drop limit is 3% of the 0.7 V supply on each rail, counted from
 the feed points. It is shared as 0.5% inside a slice and 2.5% from the feed
@@ -407,15 +394,14 @@ network up to the pads is not part of it.
      - Run
    * - ``cr_slice``
      - 0.5%
-     - 0.19%
-     - 0.20%
-     - ``slice-vias-1``, sign-off ir check
+     - 0.31% (2.2 mV)
+     - 0.32% (2.3 mV)
+     - ``slice-eco-2``, sign-off ir check
    * - ``cr_top``
      - 2.5%
-     - 1.48% (10.4 mV, in ``u_slice1``)
-     - 3.88% (27.1 mV, bottom row under the first line-buffer macro group),
-       open
-     - ``top-route-6``, sign-off ir check
+     - 1.52% (10.6 mV, in ``u_slice1``)
+     - 1.50% (10.5 mV, in ``u_slice3``)
+     - ``top-clean-2``, sign-off ir check
 
 Memory BIST
 -----------
@@ -447,9 +433,11 @@ mode. The results are cleared when a new run starts.
 The run takes 5,120 operation cycles and finishes within 5,200 ``clk`` cycles
 of the release, about 4.7 us at 1.1 GHz, against the 12,000 allowed. On the
 RTL the bench saw BIST_DONE at every node 5,382 cycles after the release,
-polling included (``mbist`` run, bench check of the ``top-route-6``
+polling included (``mbist`` run, bench check of the ``top-clean-2``
 sign-off). Its ``mbist_fault`` run shows that a stuck bit sets exactly its
-macro's fail bit.
+macro's fail bit. ``make check-gate-mbist`` runs both on the flat routed
+netlist (the top's with the slice's in all four places) and reads each
+macro's flags back over the ring.
 
 Scan
 ----
@@ -482,17 +470,17 @@ budgets`_). The stream and column ports keep their functional budgets in
 shift mode. The scan shift simulation (``scripts/scan_shift_sim.sh``, which
 ``make signoff`` runs on the final databases) shifts a pattern through every
 chain of a routed netlist in Icarus and compares it at ``scan_out``. It
-passed on ``top-route-6`` and on ``slice-route-3``, whose netlist
-``slice-vias-1`` keeps.
+passed on ``top-clean-2`` (24 chains) and on ``slice-eco-2`` (12 chains).
+``make check-scan-flat`` shifts all 72 chains of the flat netlist through
+the top's scan ports.
 
 Sign-off status
 ---------------
 
-The design is not signed off. This section holds the figures that the next
-runs replace, each with its run, as ``README.md`` and ``runs/README.rst``
-record them. Both levels are routed to GDS and have a whole sign-off run.
-The top's GDS (``build/cr_top/results/6_final.gds``) holds the slices'
-layout, and both levels pass sign-off's drc and lvs checks.
+``cr_slice`` is signed off and ``cr_top`` is not. Both levels come from the
+clean ``make signoff`` run ``clean-2``; the slice's database is the
+post-route ECO's (``slice-eco-2``), and the top's GDS holds that layout of
+the slice. ``runs/README.rst`` records each run.
 
 .. list-table::
    :header-rows: 1
@@ -503,15 +491,15 @@ layout, and both levels pass sign-off's drc and lvs checks.
      - Checks passed
      - Open
    * - ``cr_slice``
-     - ``slice-vias-1``
-     - SIGNOFF OPEN
-     - 24, drc, lvs, ir and crossings among them
-     - slack, clocks, electrical
+     - ``slice-eco-2``
+     - SIGNOFF PASS
+     - 28
+     - none
    * - ``cr_top``
-     - ``top-route-6``
+     - ``top-clean-2``
      - SIGNOFF OPEN
-     - 26, drc, lvs, clocks, electrical, rtl and gatesim among them
-     - slack, ir, levels (the slice's OPEN)
+     - 28, drc, lvs, ir, clocks, rtl, levels and gatesim among them
+     - slack (hold at FF)
 
 The open items stand in ``signoff/pending``.
 
@@ -523,41 +511,18 @@ The open items stand in ``signoff/pending``.
      - Item
      - Limit
      - Run
-   * - ``cr_slice``
-     - setup -4.9 ps at SS on 3 of 4,169 endpoints (func), 2 in mbist
-     - 0
-     - ``slice-route-3``, kept by ``slice-vias-1``
-   * - ``cr_slice``
-     - clock slew 67 ps at TT on 15 of 1,900 clock pins
-     - 60 ps
-     - ``slice-route-3``, kept by ``slice-vias-1``
-   * - ``cr_slice``
-     - signal slew 0.36 ns at SS on one pin
-     - 0.32 ns
-     - ``slice-route-3``, kept by ``slice-vias-1``
    * - ``cr_top``
-     - setup -4.2 ps at SS on 3 endpoints into the launch register (func,
-       mbist)
+     - hold -2.5 ps at FF from ``scan_in[23]`` into ``u_slice1``'s scan input
+       11, and up to -1.5 ps on five ``u_bcast.u_stage2`` hops into
+       ``u_slice2`` (func, mbist; the hops alone in shift)
      - 0
-     - ``top-route-6``
-   * - ``cr_top``
-     - hold -3.8 ps at FF from ``scan_in`` into the slices' scan inputs (func,
-       mbist)
-     - 0
-     - ``top-route-6``
-   * - ``cr_top``
-     - hold -7.1 ps at FF in shift, ``act_valid`` into the line buffer's FIFO
-       count
-     - 0
-     - ``top-route-6``
-   * - ``cr_top``
-     - static drop on VSS 3.88%
-     - 2.5%
-     - ``top-route-6``
+     - ``top-clean-2``
 
 Flat timing of both levels with the sign-off netlists and parasitics
 (``make check-timing``) covers the paths between the levels, which neither
-sign-off run sees whole.
+sign-off run sees whole. The slice's Liberty omits the derates of the SDC
+(``write_timing_model`` drops them), so the top reads the hops into a slice
+5 to 7 ps more optimistic for hold at FF than flat timing does.
 
 .. list-table::
    :header-rows: 1
@@ -565,23 +530,23 @@ sign-off run sees whole.
    * - Mode
      - Setup at SS (ps)
      - Hold at FF (ps)
-     - ``bc_*`` hops, setup / hold (ps)
+     - ``bc_*`` hops, hold at FF (ps)
      - Run
    * - func
-     - -4.9 (inside ``u_slice2``)
-     - -3.4 (``u_linebuf.u_ram3`` write data)
-     - +44.8 / +0.9
-     - ``top-route-6`` with ``slice-vias-1``
+     - +0.1
+     - -7.6 (``u_slice2``'s ``lane_data_q[10]``)
+     - -7.6 into ``u_slice2``, -0.1 into ``u_slice3``, +6.8 and +8.8 into the others
+     - ``top-clean-2`` with ``slice-eco-2``
    * - mbist
-     - -4.9
-     - -2.7 (a hub's scan input)
-     - +44.8 / +0.9
-     - ``top-route-6`` with ``slice-vias-1``
+     - +0.1
+     - -7.6
+     - as in func
+     - ``top-clean-2`` with ``slice-eco-2``
    * - shift
-     - +111.9
-     - -3.4
-     - met / +0.9
-     - ``top-route-6`` with ``slice-vias-1``
+     - +7.6
+     - see the check's log
+     - as in func
+     - ``top-clean-2`` with ``slice-eco-2``
 
 The following were not run or not checked:
 

@@ -237,6 +237,15 @@ the cause and what followed.
      - 0
      - 0 after 5 iterations of the ECO route
      - 3,145 (58.70% of the core with macros)
+   * - ``top-clean-2``
+     - cr_top
+     - clean-2's top to GDS, merged again with slice-eco-2's GDS; sign-off run on the ECO slice's views
+     - +0.06 (sign-off, func at SS)
+     - 0
+     - -2.5 at FF (func, mbist; 6 endpoints), -1.5 in shift
+     - 0
+     - 0 after 10 iterations (54 minutes)
+     - 5,501 (62.19% of the core with macros)
 slice-synth-lanes
 -----------------
 
@@ -997,4 +1006,68 @@ add 2.6 points. Of the 1,389 hold buffers, about 450 sit on scan hops
 between flops of different clock leaves (slice-cts-3), which a chain order
 by clock leaf would mostly remove, but that saves about 35 um2 (0.3
 points), so it was not tried in this session.
+
+top-clean-2
+-----------
+
+clean-2 took the top from synthesis to GDS on the views of its own slice,
+with the map generator's ROMs mapped before synthesis, the scan inputs timed
+with BUFx4 for hold, 40 ps of setup and 15 ps of hold margin, scan flops
+free to size, and 110 M3 jumpers from short M5 straps to their rails. The
+tree's repair left setup at -23.4 ps with 1,741 hold buffers, global routing
+-1.7 ps with 908 more, and detailed routing ended clean after 10 iterations
+in 54 minutes. The whole clean run, slice and its sign-off included, took
+145 minutes to the top's GDS.
+
+The make stopped at its own check of the feed points: the slice had grown by
+one row, the top's die by 0.27 um, and the bump pads moved 0.135 um north,
+so ``signoff/cr_top.power_sources.toml`` no longer matched the grid's. The
+committed copy was replaced by the grid's. Then the slice's views were
+written again from slice-eco-2's database, the top's GDS was merged again
+with the ECO slice (``do-gds``), and the top's sign-off ran from a checkout
+at 0bb05be with the new feed points, and again, with the pending rows
+updated, at 7578625::
+
+    OPEN  slack        57 of 60 items passed
+            fail hold/func/FF: -0.002505 ns (at least 0), scan_in[23] to u_slice1/scan_in[11]; 6 of 14380 endpoints miss
+            fail hold/shift/FF: -0.001535 ns (at least 0), u_bcast/u_stage2/q[126]$_DFF_P_/QN to u_slice2/bc_lane_data[43]; 5 of 14377 endpoints miss
+    PASS  ir, rtl, levels, clocks, drc, lvs, routing, electrical, gatesim, mutants and the rest
+
+Setup at SS closed (+0.06 ps; the lane packer's paths into the launch
+register were -4.2 ps in top-route-6), as did the static drop, rtl without
+the map generator's ``[[retimed]]`` entry, and levels on a slice that passes.
+The hold misses at FF are on a ring_clk scan input into u_slice1 and on five
+broadcast hops into u_slice2. The flow repaired hold to 15 ps against the
+slice's Liberty, which omits the derates (see hand-off below), so these hops
+read 5 to 7 ps better in the flow than in sign-off. A top ECO would add the
+buffers, but ``make top-eco`` stopped on DRT-1231 in its trial and has no
+retry yet, so they stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-route-6
+     - top-clean-2
+   * - Setup at SS (ps)
+     - -4.2
+     - +0.06
+   * - Hold at FF, func (ps)
+     - -3.8 (scan_in)
+     - -2.5 (scan_in[23]), -1.5 (broadcast hops)
+   * - Hold at FF, shift (ps)
+     - -7.1 (act_valid)
+     - -1.5 (broadcast hops)
+   * - Static drop VSS
+     - 3.88%
+     - passes (see the sign-off run)
+   * - rtl
+     - passes with the map generator under ``[[retimed]]``
+     - passes without it
+   * - levels
+     - open (slice OPEN)
+     - passes
+   * - Cell area (um2)
+     - 5,455.6
+     - 5,500.8
 
