@@ -498,7 +498,7 @@ the slice. ``runs/README.rst`` records each run.
    * - ``cr_top``
      - ``top-clean-2``
      - SIGNOFF OPEN
-     - 28, drc, lvs, ir, clocks, rtl, levels and gatesim among them
+     - 29, drc, lvs, ir, clocks, rtl, levels and gatesim among them
      - slack (hold at FF)
 
 The open items stand in ``signoff/pending``.
@@ -544,7 +544,7 @@ sign-off run sees whole. The slice's Liberty omits the derates of the SDC
      - ``top-clean-2`` with ``slice-eco-2``
    * - shift
      - +7.6
-     - see the check's log
+     - -7.6 (the same hop)
      - as in func
      - ``top-clean-2`` with ``slice-eco-2``
 

@@ -1070,4 +1070,84 @@ retry yet, so they stand in ``signoff/pending``.
    * - Cell area (um2)
      - 5,455.6
      - 5,500.8
+   * - Verdict
+     - OPEN (slack, ir, levels)
+     - OPEN (slack)
+
+The second top sign-off run, with the pending rows of this layout, ended::
+
+    SIGNOFF OPEN cr_top (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults
+
+The static drop is 10.6 mV (1.52%) on VDD and 10.5 mV (1.50%) on VSS, both
+inside slices; the slice's own is 0.31% and 0.32% (slice-eco-2).
+
+Flat timing, gate-level MBIST and the flat scan shift
+------------------------------------------------------
+
+``make check-timing`` read both sign-off netlists and their SS and FF
+parasitics (``top-clean-2`` with ``slice-eco-2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - bc hops, worst hold (ps)
+     - Port registers about their mean (ps, limit)
+   * - func, SS
+     - +0.1
+     - +35.6
+     - +70.6
+     - 36.1 (45.5)
+   * - func, FF
+     - +241.5
+     - -7.6 (into ``u_slice2``)
+     - -7.6 into u_slice2, -0.1 into u_slice3
+     - 36.5 (45.5)
+   * - mbist, SS and FF
+     - as func
+     - as func
+     - as func
+     - as func
+   * - shift, SS
+     - +7.6
+     - +33.0
+     - met
+     - 36.1 (500)
+   * - shift, FF
+     - +285.8
+     - -7.6
+     - -7.6 into u_slice2, -0.1 into u_slice3
+     - 36.5 (500)
+
+The hops that miss are the ones the top's sign-off reads at -1.5 ps with
+the slice's Liberty.
+
+``make check-gate-mbist`` built the bench on the flat routed netlist in 6
+minutes and passed: all 40 macros tested and clean in 5,382 cycles, each
+node's flags read over the ring, and in ``mbist_fault`` exactly the forced
+macros flagged (``u_linebuf.u_ram3`` at node 0, ``u_slice2.u_bank_b.u_ram1``
+at node 3). ``make check-scan-flat`` passed: the 72 flat chains hold 13,845
+flops (7 fewer than before, with the map generator's recoded flops gone),
+each matches its level's chain, and each shifts its length with no bit
+wrong (116 s).
+
+handoff-1
+---------
+
+``make handoff`` built every view of both levels from clean-2's top and
+slice-eco-2's slice in 3 minutes 12 seconds. ``make handoff-check`` read
+them back: the LEF pins of both levels match their final DEF (names,
+layers, shapes, sides and order; 632 and 1,261 pins), and the top timed on
+the slice's Liberty was compared with flat timing on the 16 broadcast hops::
+
+    handoff_compare: SS hop into u_slice0 setup: flat +71.6 ps, model +123.3 ps, FAIL
+    handoff_compare: FF hop into u_slice2 hold: flat -7.6 ps, model -1.5 ps, FAIL
+    handoff_compare: FAIL the slice view is optimistic on 16 hops by more than 1.0 ps
+
+The slice's views come from ``write_timing_model``, which drops the SDC's
+derates (the view is byte-identical with and without them), and are written
+without input slews. Until they carry the derates, flat timing is the
+reference for the hops, and the check stays failing.
 

@@ -10,57 +10,69 @@ staging macros) placed four times under a top level (`cr_top`, scheduler, line
 buffer of 8 macros, broadcast, MBIST), 40 SRAMs in all, with memory BIST and
 scan.
 
-![cr_slice routed](runs/img/cr_slice_final.png)
+![cr_top placed and routed, with its four slices above and the two line-buffer macro groups below (M6 and above left out; run clean-2)](runs/img/cr_top_final.png)
 
-![cr_top routed (run top-route-6)](runs/img/cr_top_final.png)
+## Release 1.0
 
-The design is **not signed off**. Both levels are routed to GDS and have a
-whole sign-off run. The slice's ends SIGNOFF OPEN: 24 checks pass and three
-items stand in `signoff/pending` (setup by 4.9 ps, clock slew at TT, one
-signal slew). The top's run (`top-route-6`) ends SIGNOFF OPEN: 26 checks pass, drc, lvs,
-clocks, rtl and gatesim among them, and slack, ir and levels (the slice's
-OPEN) stay open on the items in `signoff/pending`.
-Flat timing of both levels with the sign-off parasitics misses setup by
-4.9 ps inside the slices and hold at FF by up to 3.4 ps at the top, and
-meets DR-11's hop and port-register skew at SS and FF.
+Release 1.0 is the commit that carries this README. Its layouts come from
+the clean `make signoff` run `clean-2` (a new clone at `96d8c0f`, build/
+empty), which built both levels to GDS. The slice then went through the
+post-route ECO stage (`make slice-eco`, added at `cf81963`), and both levels
+were signed off from checkouts at `0bb05be` (slice, `slice-eco-2`) and
+`7578625` (top, `top-clean-2`, after its committed feed points were brought
+in line with the grid). So the release's layouts were not made by one
+`make signoff` from one commit: that run is still to be made, from this
+commit. `runs/README.rst` records each run.
+
+- **`cr_slice` is signed off**: `SIGNOFF PASS cr_slice`, 28 checks passed
+  (`slice-eco-2`).
+- **`cr_top` is not signed off**: `SIGNOFF OPEN cr_top`, 29 checks passed (drc, lvs, ir, clocks, rtl,
+  levels and gatesim among them); slack stays open on hold at FF, -2.5 ps
+  on 6 endpoints (`top-clean-2`).
+  The open items stand in `signoff/pending`.
+- Flat timing of both levels (`make check-timing`) meets setup in every mode at SS (+0.1 ps) and
+  the port-register clock spread (36.1 ps at SS, 36.5 ps at FF, limit
+  45.5 ps), and misses hold at FF by 7.6 ps on a broadcast hop into
+  `u_slice2` (and by 0.1 ps into `u_slice3`) in every mode.
 
 **RTL freeze** is declared at commit `729564f`: the RTL, model and bench as of
-that commit. A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit message.
+that commit. A later RTL or bench change needs a reason from a report, a
+review or a failing test, named in its commit message.
 
 ## Targets and results
 
-Each figure names the run in `runs/README.rst` that made it. Figures from
-placement are estimates; sign-off figures come from `signoff run` on the
-routed layout.
+Each figure names its run in `runs/README.rst` and the commit whose files
+made it. Sign-off figures come from `signoff run` on the routed layout.
 
-| Target | Required | Measured | Run |
+| Target | Required | Measured | Run (commit) |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 12 of 12 (sign-off bench check, 16 items) | `make bench` at `729564f` |
-| Drain throughput | at least 64 bytes a cycle | 64 (70.4 GB/s at 1.1 GHz) | bench `workload` |
-| MBIST of all 40 macros | at most 12,000 cycles | 5,382 | bench `mbist` |
-| Coverage | 90% lines and branches | top 99.7% / 99.0%; slice passes with all twelve runs | `top-route-6`, `slice-vias-1` (sign-off) |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 (top); slice passes | `top-route-6`, `slice-vias-1` (sign-off) |
-| Slice cells | about 24,000 | 24,533 at 36 lanes (synthesis; 24,686 with scan-ready flops) | `slice-synth-lanes`, `slice-route-3` |
-| Slice utilization | 56% | 56.10% placed; 58.15% final (hold buffers and repair) | `slice-place-1`, `slice-route-3` |
-| Slice setup / hold at SS / FF | met | -4.9 ps (3 endpoints) / +0.1 ps | `slice-vias-1` (sign-off) |
-| Slice clock | insertion short and stated | 360 ps mean at SS (306 to 400 ps), port-register skew 35 ps | `slice-route-3` |
-| Slice static drop | 0.5% | 0.19% VDD, 0.20% VSS | `slice-vias-1` (sign-off) |
-| Slice GDS, DRC, LVS | pass | pass (sign-off drc and lvs) | `slice-vias-1` |
-| Top setup / hold | met in every mode at SS and FF | -4.2 ps at SS (3 endpoints); hold -3.8 ps at FF in func (scan inputs), -7.1 ps in shift (act_valid) | `top-route-6` (sign-off) |
-| Top clock | balanced to the slices' registers | port registers within 43.4 ps of their mean at SS and 43.1 ps at FF (limit 45.5); top clock-pin slew 57 ps at TT | `top-route-6` (flat timing, sign-off) |
-| Channels between slices | at most 12 um | 10.08 um | `top-route-6` |
-| Static drop, top share | 2.5% | 1.48% VDD; 3.88% VSS in the bottom row under a macro group | `top-route-6` (sign-off) |
-| SLVT share | at most 25% | 0% at both levels | `slice-route-3`, `top-route-6` |
-| Scan chains | 72, none over 450 | 72 (48 in slices, 24 top); every chain of both routed netlists shifts clean | `slice-route-3`, `top-route-6` |
-| Top GDS and sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack, ir and levels open | `top-route-6` |
-| Flat timing, all modes | met | func and mbist: setup -4.9 ps at SS (in u_slice2), hold -3.4 ps at FF; shift: setup met, hold -3.4 ps at FF; bc hops met (hold +0.9 ps at FF) | `top-route-6` (`make check-timing`) |
+| Bench on the RTL | every run passes | 12 of 12 (sign-off bench check, 16 items) | `top-clean-2` (`7578625`) |
+| Drain throughput | at least 64 bytes a cycle | 64 (70.4 GB/s at 1.1 GHz) | bench `workload` (`7578625`) |
+| MBIST of all 40 macros | at most 12,000 cycles | 5,382 on the RTL; on the flat routed netlist every macro tested and passing in 5,382 cycles with its flags read over the ring, and both forced faults flagged on their own macros | bench `mbist`; `make check-gate-mbist` on `top-clean-2` with `slice-eco-2` |
+| Coverage | 90% lines and branches | passes at both levels (sign-off coverage, 3 of 3 items) | `slice-eco-2` (`0bb05be`), `top-clean-2` (`7578625`) |
+| Mutants | 26 of 30 and 14 of 20 | passes at both levels (sign-off mutants, 2 of 2 items) | `slice-eco-2`, `top-clean-2` |
+| Slice cells | about 24,000 | 24,765 (synthesis) | `clean-2` (`96d8c0f`) |
+| Slice die area | at most 11,500 um2 | 11,484 um2 | `slice-eco-2` (sign-off goals) |
+| Slice utilization | 56% | 58.70% final (miss: tree, hold repair and margins on a locked outline) | `slice-eco-2` (`scripts/measure_targets.tcl`) |
+| Slice setup / hold at SS / FF | met | +10.6 ps / +9.9 ps | `slice-eco-2` (sign-off) |
+| Slice clock | insertion short and stated | 371.1 ps mean at SS (315.7 to 408.0 ps); port registers within sign-off's 45.45 ps | `slice-eco-2` |
+| Slice static drop | 0.5% | 0.31% VDD, 0.32% VSS | `slice-eco-2` (sign-off) |
+| Slice GDS, DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice-eco-2` (`0bb05be`) |
+| Top setup / hold | met in every mode at SS and FF | setup +0.06 ps at SS; hold -2.5 ps at FF in func and mbist (6 endpoints), -1.5 ps in shift (5) | `top-clean-2` (sign-off) |
+| Top clock | balanced to the slices' registers | port registers within 36.1 ps (SS) and 36.5 ps (FF) of their mean (limit 45.5 ps); insertion 579.2 ps mean at SS | `top-clean-2` (`make check-timing`, `scripts/measure_targets.tcl`) |
+| Channels between slices | at most 12 um | 10.08 um | `top-clean-2` |
+| Static drop, top share | 2.5% | 1.52% VDD, 1.50% VSS | `top-clean-2` (sign-off) |
+| SLVT share | at most 25% | 0% at both levels | `slice-eco-2`, `top-clean-2` |
+| Scan chains | 72, none over 450 | 72 (48 in slices, 24 top), longest 266; all 72 chains of the flat routed netlist (13,845 flops) shift their level's length and pattern | `make check-scan-flat` on `top-clean-2` with `slice-eco-2` |
+| Top GDS and sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, slack (hold at FF) open | `top-clean-2` (`7578625`) |
+| Flat timing, all modes | met | setup met at SS in every mode (+0.1 ps); hold at FF -7.6 ps on a broadcast hop into `u_slice2` in every mode | `top-clean-2` with `slice-eco-2` (`make check-timing`) |
+| Hand-off views | built by make | every view of both levels built in 3 min; LEF pins match the final DEF at both levels; handoff-check fails, since the top timed on the slice's Liberty reads the hops up to 51.7 ps (setup, SS) and 6.1 ps (hold, FF) better than flat timing | `make handoff`, `make handoff-check` |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface and register map, implementation notes, review table |
+| `doc/` | specification, interface and register map, implementation notes, integration notes, review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model used by the bench |
 | `tb/` | self-checking testbench and the behavioural models of the kit's macro and clock gate |
@@ -87,7 +99,12 @@ KLayout, all as installed on the machine.
 | `make slice-place`, `make top-place` | each level through placement |
 | `make check-reset` | the four-state reset simulation in Icarus |
 | `make slice-final`, `make top-final` | each level to GDS |
-| `make signoff` | both levels to GDS, sign-off on each, then flat timing, scan shift, targets and reset checks |
+| `make slice-eco` | the post-route ECO of the routed slice, into `6_eco.*` (the slice's final database) |
+| `make signoff` | both levels to GDS with the slice's ECO, sign-off on each, then flat timing, gate-level MBIST, scan shift through all 72 chains, targets and reset checks |
+| `make check-timing` | flat timing of both levels in every mode at SS and FF, from the sign-off netlists and parasitics |
+| `make check-gate-mbist`, `make check-scan-flat` | MBIST of all 40 macros and the scan shift of all 72 chains on the flat routed netlist |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff/`, and their read-back |
+| `make doc-tables` | the pin and scan tables of `doc/integration.rst`, from the final databases |
 
 `make ci` takes about 14 minutes on this machine's 15 cores. It runs
 sign-off's lock, design, bench, coverage and mutant checks, the
@@ -99,38 +116,32 @@ and sign-off's early checks of both levels, and closes with a line
 
 ## Open items
 
-- The top's sign-off items in `signoff/pending`, all from `top-route-6`:
-  setup at SS by 4.2 ps on 3 endpoints into the launch register; hold at FF
-  by 3.8 ps from the scan inputs into the slices' scan inputs (func, mbist);
-  hold in shift mode by up to 7.1 ps from act_valid into the line buffer's
-  FIFO count, which the flow timed with a weaker driver than shift mode
-  uses (its SDC now takes BUFx4 for hold, not yet rerun); VSS drop of 3.88%
-  against 2.5% in the bottom row under the first line-buffer macro group.
-- The top's `levels` check stays open while the slice's run is OPEN.
-- Flat timing (`make check-timing`) misses setup at SS by 4.9 ps inside the
-  slices (the slice's own miss) and hold at FF by up to 3.4 ps at the top
-  (a line-buffer macro's write data, a hub's scan input). Sign-off at the top
-  does not see the macro case, so it is held here.
-- The slice's sign-off is OPEN on three items in `signoff/pending`: setup at
-  SS by 4.9 ps on 3 of 4,169 endpoints, clock slew of 67 ps against 60 ps at
-  TT on 15 column registers, and one signal slew of 0.36 ns against 0.32 ns.
-  The slice's clock leaves with macro pins on them are the cause of the
-  slew, as they were at the top before its macros got buffers of their own;
-  the slice has not been rebuilt with that change.
-- The slice's final utilization is 58.15% against the 56% target, which
-  `scripts/measure_targets.tcl` reports as a miss; placement measured 56.10%.
-- The slice in `build/` is `slice-route-3` with its macro vias replaced on
-  the routed database (`slice-vias-1`). A rebuild runs the replacement after
-  the grid instead, and routes around it.
-- `rtl` at the top rests on random cycles for the map generator, whose
-  flops synthesis recodes (`[[retimed]]` in `signoff/cr_top.toml`), and for
-  the constant bit 5 of the sequencer's `len_two`.
-- A post-route ECO stage is not in the flow. A first version, tried on the
-  slice (`slice-eco-1`), sent detailed routing to over 400,000 violations
-  and was stopped; the cause is not found.
-- Mutants: the top's draw caught 26 of 30 and 18 of 20 in control logic. The
-  survivors are argued in `doc/verification.rst`, among them a pop-credit
-  bit of the sequencer (`cr_stage_seq.sv`) that can never decide a fetch.
+- The top's hold at FF: -2.5 ps from `scan_in[23]` into `u_slice1`'s scan
+  input 11, and up to -1.5 ps on five broadcast hops into `u_slice2`
+  (`signoff/pending`). Flat timing reads those hops at -7.6 ps, because the
+  slice's Liberty view is written without the SDC's derates
+  (`write_timing_model` drops them), so the top's flow and sign-off see the
+  hops 5 to 7 ps better than they are. A post-route ECO of the top would add
+  the hold buffers, but `make top-eco` stopped on DRT-1231 (a pin without an
+  access point) in its only trial and has no retry, so it is not in
+  `make signoff`.
+- `make handoff-check` fails on the same cause: the slice's Liberty is up to
+  about 50 ps optimistic for setup at SS on the hops (up to 51.7 ps for
+  setup at SS and 6.1 ps for hold at FF on the final layouts).
+- The slice's utilization is 58.70% against the 56% target (1 point of
+  tolerance). The outline is locked (at most 11,500 um2), and the tree, hold
+  repair and the 40 ps setup and 35% slew margins add 2.6 points to the
+  placed 56%. About 450 hold buffers sit on scan hops between flops of
+  different clock leaves; ordering the chains by leaf would save about
+  0.3 points and was not tried.
+- The release's layouts come from `clean-2` plus the slice's ECO and two
+  sign-off runs on later commits, not from one `make signoff` at one commit.
+  The commit that carries this README has not been through a whole
+  `make signoff`.
+- `signoff run --release` was not run, because the top has pending items.
+- Mutants: survivors at both levels are listed in the sign-off logs and
+  argued in `doc/verification.rst`; the pop-credit bit of the sequencer
+  (`cr_stage_seq.sv`) that can never decide a fetch is among them.
 - The 24- and 48-lane bench builds run from `scripts/sim.sh`, not from
   sign-off, because sign-off's mutant check reads the RTL without the build's
   lane define.
