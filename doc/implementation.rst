@@ -96,13 +96,18 @@ Clocks
 
 ``clk`` enters at the south centre of the top. Both trees are built from
 BUFx12 with clock wires estimated on M5 (19 ohm/um, against the platform's
-51), and the macros' clock pins are taken off the net before the tree and hung
-on the nearest leaf of the register tree after it, so that they are clocked
-with the registers that they exchange data with. A ring_clk leaf whose sinks
-lie more than 30 um from its driver gets a buffer at their centre.
+51), and the macros' clock pins are taken off the net before the tree and
+given buffers of their own after it (``flow/lib/macro_clocks.tcl``). In the
+slice, the eight staging macros hang on a branch of their own off the root
+of the register tree, one BUFx12 beside the root's driver and one beside
+each macro, so that they are clocked about one tree level ahead of the
+registers and load every branch of the tree alike. Hung lower in the tree,
+their wires slowed the branches that they joined and spread the port
+registers 54 ps about their mean (run ``clean-1``). A ring_clk leaf whose
+sinks lie more than 30 um from its driver gets a buffer at their centre.
 
-The slice's insertion is 360 ps on average at SS (306 to 400 ps over its
-registers, run ``slice-route-3``), and its timing views carry it as the clock
+The slice's insertion is 371 ps on average at SS (316 to 408 ps over its
+registers, run ``slice-eco-2``), and its timing views carry it as the clock
 tree path of their clock pin. The top's tree builder reads it there and
 balances the top's registers to the slices' registers: it delays the root of
 the top's register tree, so that the top's registers arrive at about 650 ps
@@ -117,10 +122,10 @@ are moved to the centre of the pins that they feed and each slice clock pin
 gets a BUFx12 beside it. Each line-buffer macro gets a BUFx12 of its own,
 fed from the net above the nearest register leaf, because a macro's clock
 pin 40 to 50 um from a leaf slowed that leaf's edges past 60 ps at TT. With
-both, the slices' and the top's port registers lie within 43.4 ps of their
-mean at SS, the top's clock pins see at most 57 ps at TT, and the top's
-registers arrive at 580 ps on average at SS (545 to 619 ps, run
-``top-route-6``).
+both, the slices' and the top's port registers lie within 36.1 ps of their
+mean at SS (flat timing), the clock pins of both levels meet sign-off's
+60 ps at TT, and the top's registers arrive at 579 ps on average at SS (551
+to 630 ps, run ``top-clean-2``).
 
 Slice port budgets
 ------------------
