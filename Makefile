@@ -51,7 +51,7 @@ clean:
 
 # every level to GDS, then the whole sign-off and the project's own checks
 SIGNOFF_FINAL_DBS = CHECKS_SLICE_DB=$(CURDIR)/build/cr_slice/results/6_eco.odb \
-	CHECKS_TOP_DB=$(CURDIR)/build/cr_top/results/6_final.odb
+	CHECKS_TOP_DB=$(CURDIR)/build/cr_top/results/6_eco.odb
 
 .PHONY: signoff-slice signoff-top signoff-checks
 
@@ -80,6 +80,7 @@ signoff-top: slice-final
 	$(MAKE) slice-eco
 	$(MAKE) slice-views
 	$(MAKE) top-final
+	$(MAKE) top-eco
 	cmp build/cr_top/results/cr_top.power_sources.toml signoff/cr_top.power_sources.toml
 	signoff run signoff/cr_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/cr_top
 

@@ -17,14 +17,14 @@ doc-tables: doc-pins doc-scan
 doc-pins:
 	cd $(DOC_ROOT) && python3 scripts/pin_table.py $(DOC_SLICE_RESULTS)/6_eco.def \
 		--run $(DOC_SLICE_RUN) --out doc/pins_cr_slice.rst
-	cd $(DOC_ROOT) && python3 scripts/pin_table.py $(DOC_TOP_RESULTS)/6_final.def \
+	cd $(DOC_ROOT) && python3 scripts/pin_table.py $(DOC_TOP_RESULTS)/6_eco.def \
 		--run $(DOC_TOP_RUN) --place cr_slice --out doc/pins_cr_top.rst
 
 # scan chains of both levels from their final databases
 doc-scan:
 	cd $(DOC_ROOT) && python3 scripts/scan_table.py \
 		--slice $(DOC_SLICE_RESULTS)/6_eco.odb --slice-run $(DOC_SLICE_RUN) \
-		--top $(DOC_TOP_RESULTS)/6_final.odb --top-run $(DOC_TOP_RUN) \
+		--top $(DOC_TOP_RESULTS)/6_eco.odb --top-run $(DOC_TOP_RUN) \
 		--work $(DOC_WORK) --out doc/scan_chains.rst
 
 # Each bad input must make its script fail. The bad DEFs are made from the

@@ -4,14 +4,28 @@ ECO_PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 
 ECO_SCRIPT ?= $(ECO_PROJECT_DIR)/flow/lib/eco.tcl
+ECO_ROUTE_SCRIPT ?= $(ECO_PROJECT_DIR)/flow/lib/eco_route.tcl
 ECO_REPORT_SCRIPT ?= $(ECO_PROJECT_DIR)/flow/lib/eco_report.tcl
-ECO_THREADS ?= 4
+ECO_ROUTE_ROUNDS ?= 4
+
+# threads; runs repeat exactly only at a fixed count
+SLICE_ECO_THREADS ?= 4
+TOP_ECO_THREADS ?= 8
 
 # margins in ps and percent
-ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 10
+SLICE_ECO_SETUP_MARGIN ?= 10
+SLICE_ECO_HOLD_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 15
 ECO_CAP_MARGIN ?= 15
+
+# The top meets setup at SS and needs its hold repaired. A small setup
+# margin, so that repair touches only the few setup paths within 5 ps (3 of
+# them in top-clean-2), and a hold margin above the 6.4 ps by which the
+# slice's timing view reads hold better than flat timing of both netlists
+# (u_slice2/bc_lane_data[10] at FF: -1.2 ps on the view, -7.6 ps flat, run
+# top-clean-2).
+TOP_ECO_SETUP_MARGIN ?= 5
+TOP_ECO_HOLD_MARGIN ?= 12
 
 # work folders, which a trial points at a copy
 SLICE_ECO_WORK ?= $(ECO_PROJECT_DIR)/build/cr_slice
@@ -32,7 +46,7 @@ TOP_ECO_REPORT_SDC ?= $(ECO_PROJECT_DIR)/constraints/cr_top.func.sdc
 # The stage runs in folders of its own under the work folder, so that the
 # final report and the GDS step find 6_1_fill.odb and write 6_final.* there
 # without touching the level's own results, objects or logs.
-# $(1) design configuration, $(2) work folder
+# $(1) design configuration, $(2) work folder, $(3) threads
 eco_flow = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(1) \
 	WORK_HOME=$(2) \
@@ -40,18 +54,39 @@ eco_flow = $(MAKE) -C $(FLOW_HOME) \
 	LOG_DIR=$(2)/logs/eco \
 	REPORTS_DIR=$(2)/reports/eco \
 	OBJECTS_DIR=$(2)/objects/eco \
-	NUM_CORES=$(ECO_THREADS)
+	NUM_CORES=$(3)
 
-# $(1) design configuration, $(2) work folder, $(3) slow SPEF, $(4) fast SPEF
+# $(1) design configuration, $(2) work folder, $(3) slow SPEF, $(4) fast SPEF,
+# $(5) setup margin, $(6) hold margin, $(7) threads, $(8) 1 to hold the port
+# nets and their cells out of repair
+#
+# The detailed route runs in sessions of its own from the globally routed
+# database. When one stops on DRT-1231 (a pin without an access point) or
+# DRT-0206 (a broken net), the pins and nets that it names are listed, their
+# nets' wires destroyed, and the route run again from the same database,
+# up to ECO_ROUTE_ROUNDS sessions in all.
 define eco_stage
-	mkdir -p $(2)/results/eco
+	mkdir -p $(2)/results/eco $(2)/logs/eco
 	ECO_SOURCE=$(2)/results/6_final.odb ECO_SOURCE_SDC=$(2)/results/6_final.sdc \
 	ECO_SPEF_SLOW=$(3) ECO_SPEF_FAST=$(4) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_MARGIN=$(5) ECO_HOLD_MARGIN=$(6) ECO_HOLD_PORT_NETS=$(8) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-	$(call eco_flow,$(1),$(2)) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco
+	$(call eco_flow,$(1),$(2),$(7)) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco
+	list=$(2)/results/eco/6_eco_route_list.txt; : > $$list; round=1; \
+	while ! ECO_ROUTE_SOURCE=$(2)/results/eco/6_eco_grt.odb ECO_ROUTE_SDC=$(2)/results/eco/6_eco_grt.sdc \
+	    ECO_ROUTE_LIST=$$list \
+	    $(call eco_flow,$(1),$(2),$(7)) run RUN_SCRIPT=$(ECO_ROUTE_SCRIPT) RUN_LOG_NAME_STEM=6_eco_route_$$round; do \
+	  log=$(2)/logs/eco/6_eco_route_$$round.log; \
+	  new=$$( (grep -o 'DRT-1231\] Pin [^ ]*' $$log | sed 's/.* Pin /pin /'; \
+	    grep -o 'checkConnectivity break, net [^ ]*' $$log | sed 's/.* net /net /') | sort -u); \
+	  if [ -z "$$new" ] || [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then \
+	    echo "eco: the detailed route failed in session $$round, see $$log"; exit 1; \
+	  fi; \
+	  echo "eco: session $$round stopped on DRT-1231 or DRT-0206 at: $$new"; \
+	  echo "$$new" >> $$list; round=$$((round + 1)); \
+	done
 	cp $(2)/results/eco/6_1_fill.sdc $(2)/results/eco/6_final.sdc
-	$(call eco_flow,$(1),$(2)) do-6_report do-gds
+	$(call eco_flow,$(1),$(2),$(7)) do-6_report do-gds
 	for ext in odb def gds v spef sdc; do \
 		cp $(2)/results/eco/6_final.$$ext $(2)/results/6_eco.$$ext || exit 1; \
 	done
@@ -63,23 +98,23 @@ slice-eco: $(SLICE_ECO_WORK)/results/6_eco.odb
 
 top-eco: $(TOP_ECO_WORK)/results/6_eco.odb
 
-$(SLICE_ECO_WORK)/results/6_eco.odb: $(SLICE_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT)
-	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_slice/config.mk,$(SLICE_ECO_WORK),$(SLICE_ECO_SPEF_SLOW),$(SLICE_ECO_SPEF_FAST))
+$(SLICE_ECO_WORK)/results/6_eco.odb: $(SLICE_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT)
+	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_slice/config.mk,$(SLICE_ECO_WORK),$(SLICE_ECO_SPEF_SLOW),$(SLICE_ECO_SPEF_FAST),$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN),$(SLICE_ECO_THREADS),0)
 
-$(TOP_ECO_WORK)/results/6_eco.odb: $(TOP_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT)
-	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_top/config.mk,$(TOP_ECO_WORK),$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST))
+$(TOP_ECO_WORK)/results/6_eco.odb: $(TOP_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT)
+	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_top/config.mk,$(TOP_ECO_WORK),$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_THREADS),1)
 
 # Time the source and the ECO result in one session a corner, with the
 # mode's constraints, as sign-off does.
 # $(1) design configuration, $(2) work folder, $(3) slow SPEF, $(4) fast SPEF, $(5) SDC
 define eco_report
-	$(call eco_flow,$(1),$(2)) run RUN_SCRIPT=$(ECO_REPORT_SCRIPT) RUN_LOG_NAME_STEM=6_eco_report_source_slow \
+	$(call eco_flow,$(1),$(2),2) run RUN_SCRIPT=$(ECO_REPORT_SCRIPT) RUN_LOG_NAME_STEM=6_eco_report_source_slow \
 		CORNERS=slow ECO_REPORT_LABEL=source ECO_REPORT_ODB=$(2)/results/6_final.odb ECO_REPORT_SPEF=$(3) ECO_REPORT_SDC=$(5)
-	$(call eco_flow,$(1),$(2)) run RUN_SCRIPT=$(ECO_REPORT_SCRIPT) RUN_LOG_NAME_STEM=6_eco_report_source_fast \
+	$(call eco_flow,$(1),$(2),2) run RUN_SCRIPT=$(ECO_REPORT_SCRIPT) RUN_LOG_NAME_STEM=6_eco_report_source_fast \
 		CORNERS=fast ECO_REPORT_LABEL=source ECO_REPORT_ODB=$(2)/results/6_final.odb ECO_REPORT_SPEF=$(4) ECO_REPORT_SDC=$(5)
-	$(call eco_flow,$(1),$(2)) run RUN_SCRIPT=$(ECO_REPORT_SCRIPT) RUN_LOG_NAME_STEM=6_eco_report_eco_slow \
+	$(call eco_flow,$(1),$(2),2) run RUN_SCRIPT=$(ECO_REPORT_SCRIPT) RUN_LOG_NAME_STEM=6_eco_report_eco_slow \
 		CORNERS=slow ECO_REPORT_LABEL=eco ECO_REPORT_ODB=$(2)/results/6_eco.odb ECO_REPORT_SPEF=$(2)/results/6_eco.spef ECO_REPORT_SDC=$(5)
-	$(call eco_flow,$(1),$(2)) run RUN_SCRIPT=$(ECO_REPORT_SCRIPT) RUN_LOG_NAME_STEM=6_eco_report_eco_fast \
+	$(call eco_flow,$(1),$(2),2) run RUN_SCRIPT=$(ECO_REPORT_SCRIPT) RUN_LOG_NAME_STEM=6_eco_report_eco_fast \
 		CORNERS=fast ECO_REPORT_LABEL=eco ECO_REPORT_ODB=$(2)/results/6_eco.odb ECO_REPORT_SPEF=$(2)/results/6_eco.spef ECO_REPORT_SDC=$(5)
 	grep -h "^eco report:" $(2)/logs/eco/6_eco_report_*.log
 endef

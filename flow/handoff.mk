@@ -13,7 +13,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_RESULTS_cr_slice = $(SLICE_WORK)/results
 HANDOFF_RESULTS_cr_top = $(TOP_WORK)/results
 HANDOFF_FINAL_cr_slice = $(SLICE_FINAL)
-HANDOFF_FINAL_cr_top = 6_final
+HANDOFF_FINAL_cr_top = $(TOP_FINAL)
 HANDOFF_CONFIG_cr_slice = $(SLICE_CONFIG)
 HANDOFF_CONFIG_cr_top = $(TOP_CONFIG)
 
@@ -50,6 +50,7 @@ handoff-build-slice:
 
 handoff-build-top: handoff-build-slice
 	$(MAKE) top-final
+	$(MAKE) top-eco
 
 # one ORFS session on level $(1), its logs kept in the hand-off work folder
 handoff-flow = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(HANDOFF_CONFIG_$(1)) \
@@ -130,18 +131,18 @@ $(HANDOFF_WORK)/cr_top/cr_top_views.sdc: $(HANDOFF_ROOT)/constraints/cr_top.flow
 	grep -v '^set_driving_cell' $< >> $@
 
 # top abstract
-$(HANDOFF_DIR)/cr_top/cr_top.lef: $(HANDOFF_WORK)/inputs/cr_top/6_final.odb.id $(HANDOFF_SCRIPTS)/handoff_views.tcl
+$(HANDOFF_DIR)/cr_top/cr_top.lef: $(HANDOFF_WORK)/inputs/cr_top/$(TOP_FINAL).odb.id $(HANDOFF_SCRIPTS)/handoff_views.tcl
 	mkdir -p $(@D)
-	HANDOFF_SOURCE=$(HANDOFF_RESULTS_cr_top)/6_final.odb HANDOFF_LEF=$@ \
+	HANDOFF_SOURCE=$(HANDOFF_RESULTS_cr_top)/$(TOP_FINAL).odb HANDOFF_LEF=$@ \
 	$(call handoff-flow,cr_top) run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_views.tcl RUN_LOG_NAME_STEM=views_lef
 
 # Time the top in one session for each corner, with the slice's Liberty of
 # the same corner. The top's configuration has no typical corner, so every
 # corner's list is given here.
-$(HANDOFF_DIR)/cr_top/cr_top_%.lib: $(HANDOFF_WORK)/inputs/cr_top/6_final.odb.id $(HANDOFF_WORK)/cr_top/cr_top.spef \
+$(HANDOFF_DIR)/cr_top/cr_top_%.lib: $(HANDOFF_WORK)/inputs/cr_top/$(TOP_FINAL).odb.id $(HANDOFF_WORK)/cr_top/cr_top.spef \
 		$(HANDOFF_WORK)/cr_top/cr_top_views.sdc $(HANDOFF_DIR)/cr_slice/cr_slice_%.lib $(HANDOFF_SCRIPTS)/handoff_views.tcl
 	mkdir -p $(@D)
-	HANDOFF_SOURCE=$(HANDOFF_RESULTS_cr_top)/6_final.odb \
+	HANDOFF_SOURCE=$(HANDOFF_RESULTS_cr_top)/$(TOP_FINAL).odb \
 	HANDOFF_SPEF=$(HANDOFF_WORK)/cr_top/cr_top.spef \
 	HANDOFF_SDC=$(HANDOFF_WORK)/cr_top/cr_top_views.sdc \
 	HANDOFF_LIB=$@ \
@@ -162,7 +163,7 @@ handoff: $(HANDOFF_VIEWS)
 # top timed with the slice's Liberty against flat timing (make check-timing).
 HANDOFF_FLAT = $(CHECKS_WORK)/timing/final
 
-handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/inputs/cr_slice/$(SLICE_FINAL).def.id $(HANDOFF_WORK)/inputs/cr_top/6_final.def.id
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/inputs/cr_slice/$(SLICE_FINAL).def.id $(HANDOFF_WORK)/inputs/cr_top/$(TOP_FINAL).def.id
 	status=0; \
 	$(foreach level,$(HANDOFF_LEVELS),python3 $(HANDOFF_SCRIPTS)/handoff_pins.py --level $(level) \
 	  --lef $(HANDOFF_DIR)/$(level)/$(level).lef --def $(HANDOFF_RESULTS_$(level))/$(HANDOFF_FINAL_$(level)).def || status=1;) \

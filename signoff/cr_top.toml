@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/cr_top/results/1_2_yosys.v"
-odb = "build/cr_top/results/6_final.odb"
-gds = "build/cr_top/results/6_final.gds"
+odb = "build/cr_top/results/6_eco.odb"
+gds = "build/cr_top/results/6_eco.gds"
 
 [[macro]]
 name = "fakeram7_256x34"

@@ -6,6 +6,8 @@ FLOW_HOME ?= /opt/orfs/flow
 # cr_top work folders
 TOP_WORK ?= $(TOP_PROJECT_DIR)/build/cr_top
 TOP_CONFIG := $(TOP_PROJECT_DIR)/flow/cr_top/config.mk
+# the final database, the post-route ECO's (flow/eco.mk)
+TOP_FINAL := 6_eco
 TOP_SCRIPTS := $(TOP_PROJECT_DIR)/flow/cr_top
 TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -52,6 +54,7 @@ top-repair-estimate: top-place
 # picture of the finished top, drawn from its GDS
 .PHONY: top-final-image
 top-final-image: top-final
+	$(MAKE) top-eco
 	klayout -zz -r $(TOP_PROJECT_DIR)/flow/layout_image.py \
-		-rd gds_file=$(TOP_WORK)/results/6_final.gds \
+		-rd gds_file=$(TOP_WORK)/results/$(TOP_FINAL).gds \
 		-rd hide_from=60 -rd png_file=$(TOP_WORK)/reports/6_final.png

@@ -1,4 +1,6 @@
-# Post-route ECO
+# Post-route ECO, first part: repair, legalize and route globally. The
+# detailed route runs in a session of its own (flow/lib/eco_route.tcl), so
+# that it can be run again from this stage's database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -87,11 +89,43 @@ foreach net [$block getNets] {
   dict set nets [$net getName] [eco_pins $net]
 }
 
+# With ECO_HOLD_PORT_NETS set, leave the port nets and the cells on them
+# alone. The top's pins lie off the routing tracks, and rerouting near them
+# broke an untouched port net (DRT-0206 on ring_in_data[7], run top-eco-2);
+# repair then buffers the paths from and to ports inside their port buffers.
+set held_nets {}
+set held_insts {}
+set hold_ports [expr {[env_var_exists_and_non_empty ECO_HOLD_PORT_NETS] && $::env(ECO_HOLD_PORT_NETS)}]
+foreach bterm [expr {$hold_ports ? [$block getBTerms] : {}}] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch] && [[$inst getMaster] getType] eq "CORE"} {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
+    }
+  }
+}
+eco_say "[llength $held_nets] port nets and [llength $held_insts] cells on them held"
+
 # repair slew, then setup and hold with margins
 log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 eco_timing repaired
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
 
 # Legalize with every unchanged cell locked. Left placed, the legalizer
 # shifts neighbours of the new cells, and each shifted cell costs the
@@ -157,58 +191,7 @@ global_connect
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
-# route with the flow's own detailed-route settings
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1 -drc_report_iter_step 5
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-  set route_args $::env(DETAILED_ROUTE_ARGS)
-}
-set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-set route_args [concat [list -output_drc $drc_report] $route_args]
-file delete -force $drc_report
-log_cmd detailed_route {*}$route_args
-set violations [drt::detailed_route_num_drvs]
-
-# repair antennas as the route stage does
-if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)
-    && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-  set rounds 0
-  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    set violations [drt::detailed_route_num_drvs]
-    incr rounds
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-# stop on any routing violation or open net
-if {![file exists $drc_report]} {
-  error "eco: the detailed router wrote no report $drc_report"
-}
-set reported [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
-eco_say "$violations routing violations left ($reported in $drc_report)"
-if {$violations > 0 || $reported > 0} {
-  error "eco: routing violations left, see $drc_report"
-}
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-
-# fill the rows again
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# write the stage's result for the final report
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-eco_say "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+# Write the globally routed database for the detailed route.
+write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_grt.sdc
+eco_say "wrote $::env(RESULTS_DIR)/6_eco_grt.odb"
