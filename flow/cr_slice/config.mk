@@ -77,6 +77,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cr_slice/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cr_slice/post_cts.tcl
+# 1 orders the scan chains by clock leaf after the tree (a trial; off in the flow)
+export CR_SCAN_LEAF_ORDER ?= 0
 export HOLD_SLACK_MARGIN = 10
 
 # Repair with margins, since routing cost the first routed slice 31 ps of

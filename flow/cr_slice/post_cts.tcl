@@ -10,6 +10,13 @@ cr_branch_macro_clocks clkbuf_0_clk_regs BUFx12_ASAP7_75t_R
 source $::env(CR_FLOW_DIR)/lib/clock_leaves.tcl
 cr_split_far_sinks clknet_*ring_clk 30 BUFx12_ASAP7_75t_R
 
+# With CR_SCAN_LEAF_ORDER = 1, order each scan chain leaf by leaf, so that
+# fewer scan hops cross between leaves and need hold buffers.
+if {[env_var_equals CR_SCAN_LEAF_ORDER 1]} {
+  source $::env(CR_FLOW_DIR)/scan/scan_leaf_order.tcl
+  cr_scan_order_by_leaf
+}
+
 # Read the constraints again, now that the port budgets can refer to the
 # built tree's mean arrival, then repair and legalize.
 set ::clock_tree_built 1
