@@ -6,7 +6,10 @@ set dbu [$block getDbUnitsPerMicron]
 # before legalizing, let each fence take the other cells that lie inside it
 # Global placement lets other cells into these fences and repair buffers
 # join no group, but the legalizer keeps non-members out of a fence, so one
-# left deep inside a wide fence cannot be placed (DPL-0017).
+# left deep inside a wide fence cannot be placed (DPL-0017). A cell counts
+# as inside by its centre: a repair buffer at a port can lie with its
+# origin below the first row, under a fence, and was then taken by none
+# (wire9662 at y 0.214 um under the centre fence, DPL-0036, run release-1).
 if {[llength [$block getRegions]] > 0} {
   set adopted 0
   foreach inst [$block getInsts] {
@@ -14,7 +17,9 @@ if {[llength [$block getRegions]] > 0} {
         || [$inst isFixed]} {
       continue
     }
-    lassign [$inst getLocation] x y
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
     foreach region [$block getRegions] {
       foreach box [$region getBoundaries] {
         if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
