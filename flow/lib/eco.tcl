@@ -90,9 +90,13 @@ foreach net [$block getNets] {
 }
 
 # With ECO_HOLD_PORT_NETS set, leave the port nets and the cells on them
-# alone. The top's pins lie off the routing tracks, and rerouting near them
-# broke an untouched port net (DRT-0206 on ring_in_data[7], run top-eco-2);
-# repair then buffers the paths from and to ports inside their port buffers.
+# out of repair, and route every port net afresh. The top's pins lie off
+# the routing tracks, and the router works out access only for the pins of
+# the nets that it routes afresh: where it ripped up an untouched port net
+# to clear a violation, it left the port unconnected (DRT-0206 on
+# ring_in_data[7], runs top-eco-2 and top-eco-3; in top-eco-3 the ring_clk
+# port lost its stub without an error, and sign-off's lvs found it open).
+# Repair then buffers the paths from and to ports inside their port buffers.
 set held_nets {}
 set held_insts {}
 set hold_ports [expr {[env_var_exists_and_non_empty ECO_HOLD_PORT_NETS] && $::env(ECO_HOLD_PORT_NETS)}]
@@ -166,6 +170,9 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   set dirty [expr {![dict exists $nets $name] || [dict get $nets $name] ne [eco_pins $net]}]
+  if {$hold_ports && [llength [$net getBTerms]] > 0} {
+    set dirty 1
+  }
   if {!$dirty} {
     foreach iterm [$net getITerms] {
       if {[dict exists $changed [[$iterm getInst] getName]]} {
