@@ -110,17 +110,39 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff-level,$(level))))
 
-# slice abstract and Liberty, as slice-views wrote them
+# slice abstract, as slice-views wrote it
 $(HANDOFF_DIR)/cr_slice/cr_slice.lef: $(HANDOFF_WORK)/inputs/cr_slice/cr_slice.lef.id
 	mkdir -p $(@D)
 	cp $(HANDOFF_RESULTS_cr_slice)/cr_slice.lef $@
 
+# The slews that the top gives the slice's input pins, from the top's final
+# database timed with the flow's slice view of the same corner; then the
+# slice's Liberty, written in a session of its own for each corner as the
+# flow's view is, with its inputs' setup and hold arcs shifted by the SDC's
+# derates and those slews (scripts/handoff_views.tcl).
 define handoff-slice-lib
-$(HANDOFF_DIR)/cr_slice/cr_slice_$(1).lib: $(HANDOFF_WORK)/inputs/cr_slice/cr_slice_$(HANDOFF_CORNER_$(1)).lib.id
+$(HANDOFF_WORK)/cr_top/slice_slews_$(1).txt: $(HANDOFF_WORK)/inputs/cr_top/$(TOP_FINAL).odb.id $(HANDOFF_WORK)/cr_top/cr_top.spef \
+		$(HANDOFF_WORK)/inputs/cr_slice/cr_slice_$(HANDOFF_CORNER_$(1)).lib.id $(HANDOFF_SCRIPTS)/handoff_pin_slews.tcl
 	mkdir -p $$(@D)
-	cp $(HANDOFF_RESULTS_cr_slice)/cr_slice_$(HANDOFF_CORNER_$(1)).lib $$@
-endef
+	HANDOFF_SOURCE=$(HANDOFF_RESULTS_cr_top)/$(TOP_FINAL).odb \
+	HANDOFF_SPEF=$(HANDOFF_WORK)/cr_top/cr_top.spef \
+	HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/cr_top.func.sdc \
+	HANDOFF_BLOCK=cr_slice HANDOFF_SLEWS=$$@ \
+	$$(call handoff-flow,cr_top) run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_pin_slews.tcl RUN_LOG_NAME_STEM=slews_$(1) \
+		CORNERS=$(HANDOFF_CORNER_$(1)) \
+		$(HANDOFF_LIBS_$(1))='$$$$($(HANDOFF_CELLS_$(1))) $$$$(CR_RAM_LIB) $(HANDOFF_RESULTS_cr_slice)/cr_slice_$(HANDOFF_CORNER_$(1)).lib'
 
+$(HANDOFF_DIR)/cr_slice/cr_slice_$(1).lib: $(HANDOFF_WORK)/inputs/cr_slice/$(SLICE_FINAL).odb.id $(HANDOFF_WORK)/cr_slice/cr_slice.spef \
+		$(SLICE_VIEW_SDC) $(HANDOFF_WORK)/cr_top/slice_slews_$(1).txt $(HANDOFF_SCRIPTS)/handoff_views.tcl
+	mkdir -p $$(@D)
+	HANDOFF_SOURCE=$(HANDOFF_RESULTS_cr_slice)/$(SLICE_FINAL).odb \
+	HANDOFF_SPEF=$(HANDOFF_WORK)/cr_slice/cr_slice.spef \
+	HANDOFF_SDC=$(SLICE_VIEW_SDC) \
+	HANDOFF_SLEWS=$(HANDOFF_WORK)/cr_top/slice_slews_$(1).txt \
+	HANDOFF_LIB=$$@ \
+	$$(call handoff-flow,cr_slice) run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+		CORNERS=$(HANDOFF_CORNER_$(1))
+endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff-slice-lib,$(corner))))
 
 # Drop the driving cells: write_timing_model would add the clock port's
