@@ -84,11 +84,12 @@ signoff-top: slice-final
 	cmp build/cr_top/results/cr_top.power_sources.toml signoff/cr_top.power_sources.toml
 	signoff run signoff/cr_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/cr_top
 
+# -k: a level's failing check must not keep the other level's from running
 signoff-checks:
 	status=0; \
 	$(MAKE) check-reset || status=1; \
-	$(MAKE) check-scan-slice check-scan-top $(SIGNOFF_FINAL_DBS) || status=1; \
-	$(MAKE) check-targets-slice check-targets-top $(SIGNOFF_FINAL_DBS) || status=1; \
+	$(MAKE) -k check-scan-slice check-scan-top $(SIGNOFF_FINAL_DBS) || status=1; \
+	$(MAKE) -k check-targets-slice check-targets-top $(SIGNOFF_FINAL_DBS) || status=1; \
 	$(MAKE) check-timing || status=1; \
-	$(MAKE) check-gate-mbist check-scan-flat || status=1; \
+	$(MAKE) -k check-gate-mbist check-scan-flat || status=1; \
 	exit $$status
