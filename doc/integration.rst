@@ -246,27 +246,30 @@ budget.
      - FF (ps)
      - Run
    * - ``act_*`` registers of ``cr_top``, mean (range)
-     - 538.9 (521.5 to 573.1)
-     - 288.5 (277.3 to 317.5)
-     - ``top-clean-2`` with ``slice-eco-2``, ``make check-timing``
+     - 537.5 (514.1 to 594.1)
+     - 289.6 (272.4 to 338.0)
+     - ``release-2``, ``make check-timing``
    * - ``col_*`` registers of ``u_slice0`` to ``u_slice3``, mean of each
-     - 551.9, 570.1, 583.4, 574.4
-     - 315.9, 332.0, 341.0, 332.6
-     - ``top-clean-2`` with ``slice-eco-2``, ``make check-timing``
+     - 584.5, 614.0, 570.2, 560.5
+     - 339.1, 365.0, 329.3, 320.6
+     - ``release-2``, ``make check-timing``
    * - ``act_*`` and ``col_*`` registers together, mean (spread about it)
-     - 557.7 (36.1)
-     - 313.8 (36.5)
-     - ``top-clean-2`` with ``slice-eco-2``, ``make check-timing``
+     - 564.6 (59.0)
+     - 319.1 (52.5)
+     - ``release-2``, ``make check-timing``
 
 The spread of the port registers about their mean may be at most 45.5 ps on
-``clk`` (5% of the period) and 250 ps on ``ring_clk``. Sign-off's clocks check
-holds each level's own port registers to these limits and passed at both
-levels (``slice-eco-2``, ``top-clean-2``). Flat timing was not run at TT.
-Over all 6,116 flops of the top, the ``clk`` insertion at SS is 579.2 ps on
-average (550.7 to 629.6 ps) with 78.8 ps of skew, and over the slice's 1,799
-flops 371.1 ps (315.7 to 408.0 ps) with 92.3 ps of skew
-(``scripts/measure_targets.tcl``). Sign-off limits the slew at every clock
-pin to 60 ps at TT, and both levels meet it.
+``clk`` (5% of the period) and 250 ps on ``ring_clk``. In release-2 the
+spread is 59.0 ps at SS and 52.5 ps at FF, over the limit: the top's tree
+reaches ``u_slice1`` about 45 ps after ``u_slice3`` (see `Sign-off
+status`_). Sign-off's clocks check holds each level's own port registers
+to the limit: the slice's pass, and the top's miss it by 2.2 ps at SS
+(4 of 575 registers). Flat timing was not run at TT.
+Over all 6,116 flops of the top, the ``clk`` insertion at SS is 583.9 ps on
+average (547.6 to 695.8 ps) with 148.3 ps of skew, and over the slice's
+1,799 flops 371.1 ps (315.7 to 408.0 ps) with 92.3 ps of skew
+(``scripts/measure_targets.tcl``, release-2). Sign-off limits the slew at
+every clock pin to 60 ps at TT, and both levels meet it.
 
 Resets and modes
 ----------------
@@ -371,13 +374,13 @@ the two differ. The pad positions follow from the die size.
      - 14.355 + 50 i, i = 0 to 9
      - 17.205 + 50 j, j = 0 to 3
      - 960
-     - ``top-clean-2``
+     - ``top-clean-2``, ``release-2``
    * - VSS
      - 27
      - 39.355 + 50 i, i = 0 to 8
      - 42.205 + 50 j, j = 0 to 2
      - 648
-     - ``top-clean-2``
+     - ``top-clean-2``, ``release-2``
 
 The static drop limit is 3% of the 0.7 V supply on each rail, counted from
 the feed points. It is shared as 0.5% inside a slice and 2.5% from the feed
@@ -396,12 +399,12 @@ network up to the pads is not part of it.
      - 0.5%
      - 0.31% (2.2 mV)
      - 0.32% (2.3 mV)
-     - ``slice-eco-2``, sign-off ir check
+     - ``release-2``, sign-off ir check
    * - ``cr_top``
      - 2.5%
      - 1.52% (10.6 mV, in ``u_slice1``)
      - 1.50% (10.5 mV, in ``u_slice3``)
-     - ``top-clean-2``, sign-off ir check
+     - ``release-2``, sign-off ir check
 
 Memory BIST
 -----------
@@ -433,7 +436,7 @@ mode. The results are cleared when a new run starts.
 The run takes 5,120 operation cycles and finishes within 5,200 ``clk`` cycles
 of the release, about 4.7 us at 1.1 GHz, against the 12,000 allowed. On the
 RTL the bench saw BIST_DONE at every node 5,382 cycles after the release,
-polling included (``mbist`` run, bench check of the ``top-clean-2``
+polling included (``mbist`` run, bench check of the ``release-2``
 sign-off). Its ``mbist_fault`` run shows that a stuck bit sets exactly its
 macro's fail bit. ``make check-gate-mbist`` runs both on the flat routed
 netlist (the top's with the slice's in all four places) and reads each
@@ -470,17 +473,66 @@ budgets`_). The stream and column ports keep their functional budgets in
 shift mode. The scan shift simulation (``scripts/scan_shift_sim.sh``, which
 ``make signoff`` runs on the final databases) shifts a pattern through every
 chain of a routed netlist in Icarus and compares it at ``scan_out``. It
-passed on ``top-clean-2`` (24 chains) and on ``slice-eco-2`` (12 chains).
+passed on the top's 24 chains and the slice's 12 in ``release-2``.
 ``make check-scan-flat`` shifts all 72 chains of the flat netlist through
 the top's scan ports.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/``
+from the final databases (``6_eco``), and builds those first if they are
+missing: for each of ``cr_slice`` and ``cr_top`` the GDS, the LEF abstract,
+the routed netlist, Liberty at SS, TT and FF, SPEF for each corner and the
+SDC of func, mbist and shift. The kit's extraction rules hold one RC model,
+so the three SPEF files are one extraction. In release-2 it took 374 s on
+this machine.
+
+Each Liberty view is written by ``write_timing_model`` in a session of its
+own, with one corner loaded and from the flow's SDC without its driving
+cells, since the tool would count the clock pin's driver into every arc.
+The clock source latency is 0 in the view: the parent adds its own. The
+view's delay arcs (clock to output) are timed with no slew on the clock
+pin and without the SDC's derates; the parent's derates apply to them as
+to its own cells. Its setup and hold arcs are shifted, each input by what
+its worst path costs (``scripts/handoff_views.tcl``):
+
+- the SDC's derates, which the parent does not apply to a block's checks;
+- for the slice, the slews that the top gives each of its input pins
+  (``scripts/handoff_pin_slews.tcl``: the largest and the smallest over
+  the four instances, from the top's final database at each corner): setup
+  with the largest slew on the data pin and the smallest on the clock pin,
+  hold the other way round.
+
+``cr_top``'s inputs carry the derates only, with no slew at the pin. A slew
+at its pins costs setup inside the block: on the slice's ``bc_*`` pins,
+100 ps of slew cost about 31 ps at SS. Time the tile's drivers with this in
+mind, or ask for views at the tile's slews.
+
+The top gives some slice pins large slews at SS: ``scan_in[11]`` 1,261 ps,
+``ring_rst_n`` 1,157 ps, ``scan_mode`` 1,076 ps and the other ``scan_in``
+pins up to 901 ps (release-2, ``build/handoff_work/cr_top/slice_slews_SS.txt``).
+The slice's view has no slew limit on its pins, so neither the top's flow
+nor sign-off buffers or judges those nets (see Open items in the README).
+
+``make handoff-check`` reads the views back. The LEF pins of both levels
+match their final DEF (names, layers, sides and order). The top timed with
+the slice's Liberty is compared with flat timing on the broadcast hops into
+each slice, where the view may show at most 1.0 ps more slack than flat
+timing. After release-2, 15 of the 16 hop checks pass, with the view up to
+11 ps pessimistic; setup at FF into ``u_slice1`` reads 502.0 ps against
+500.7 ps flat, 1.3 ps optimistic, and fails the check. The report is
+``build/handoff/cr_top_model_timing.txt``. The worst slacks of the two
+differ more, because flat timing counts the slices' registers into the
+port budgets' mean clock arrival and the model cannot: setup at SS reads
+-11.8 ps flat and +7.6 ps on the model.
 
 Sign-off status
 ---------------
 
 ``cr_slice`` is signed off and ``cr_top`` is not. Both levels come from the
-clean ``make signoff`` run ``clean-2``; the slice's database is the
-post-route ECO's (``slice-eco-2``), and the top's GDS holds that layout of
-the slice. ``runs/README.rst`` records each run.
+release run ``release-2``, a clean ``make signoff`` at 1d82280 with their
+post-route ECOs. ``runs/README.rst`` records each run.
 
 .. list-table::
    :header-rows: 1
@@ -491,15 +543,15 @@ the slice. ``runs/README.rst`` records each run.
      - Checks passed
      - Open
    * - ``cr_slice``
-     - ``slice-eco-2``
-     - SIGNOFF PASS
-     - 28
+     - ``release-2``
+     - SIGNOFF PASS, and PASS with ``--release``
+     - 29
      - none
    * - ``cr_top``
-     - ``top-clean-2``
-     - SIGNOFF OPEN
-     - 29, drc, lvs, ir, clocks, rtl, levels and gatesim among them
-     - slack (hold at FF)
+     - ``release-2``
+     - SIGNOFF FAIL
+     - 29, slack, drc, lvs, ir, rtl, levels and gatesim among them
+     - clocks (port skew)
 
 The open items stand in ``signoff/pending``.
 
@@ -512,17 +564,15 @@ The open items stand in ``signoff/pending``.
      - Limit
      - Run
    * - ``cr_top``
-     - hold -2.5 ps at FF from ``scan_in[23]`` into ``u_slice1``'s scan input
-       11, and up to -1.5 ps on five ``u_bcast.u_stage2`` hops into
-       ``u_slice2`` (func, mbist; the hops alone in shift)
-     - 0
-     - ``top-clean-2``
+     - ``clk`` port registers 47.6 ps from their mean at SS (4 of 575,
+       ``u_linebuf/not_full`` among them, behind the slow leaf
+       ``clkbuf_leaf_4_clk_regs``), 45.49 ps at TT (1), in func and mbist
+     - 45.45 ps
+     - ``release-2``
 
 Flat timing of both levels with the sign-off netlists and parasitics
 (``make check-timing``) covers the paths between the levels, which neither
-sign-off run sees whole. The slice's Liberty omits the derates of the SDC
-(``write_timing_model`` drops them), so the top reads the hops into a slice
-5 to 7 ps more optimistic for hold at FF than flat timing does.
+sign-off run sees whole.
 
 .. list-table::
    :header-rows: 1
@@ -531,22 +581,24 @@ sign-off run sees whole. The slice's Liberty omits the derates of the SDC
      - Setup at SS (ps)
      - Hold at FF (ps)
      - ``bc_*`` hops, hold at FF (ps)
-     - Run
+     - Port registers' spread, SS / FF (ps)
    * - func
-     - +0.1
-     - -7.6 (``u_slice2``'s ``lane_data_q[10]``)
-     - -7.6 into ``u_slice2``, -0.1 into ``u_slice3``, +6.8 and +8.8 into the others
-     - ``top-clean-2`` with ``slice-eco-2``
+     - -11.8 (``act_valid`` into ``u_linebuf/gen_load[4].u_copy``)
+     - -8.3 (``ring_out_valid``)
+     - +7.5, -0.5, +6.4 and +6.9 into ``u_slice0`` to ``u_slice3``
+     - 59.0 / 52.5 (limit 45.5)
    * - mbist
-     - +0.1
-     - -7.6
+     - -11.8
+     - -8.3
      - as in func
-     - ``top-clean-2`` with ``slice-eco-2``
+     - 59.0 / 52.5
    * - shift
-     - +7.6
-     - -7.6 (the same hop)
+     - -0.9 (the ``ring_rst_n`` max-delay path into ``u_slice3``'s synchronizer)
+     - -8.3 (``ring_out_valid``)
      - as in func
-     - ``top-clean-2`` with ``slice-eco-2``
+     - not judged (limit 500)
+
+All figures in this table are from ``release-2``.
 
 The following were not run or not checked:
 

@@ -10,30 +10,39 @@ staging macros) placed four times under a top level (`cr_top`, scheduler, line
 buffer of 8 macros, broadcast, MBIST), 40 SRAMs in all, with memory BIST and
 scan.
 
-![cr_top placed and routed, with its four slices above and the two line-buffer macro groups below (M6 and above left out; run clean-2)](runs/img/cr_top_final.png)
+![cr_top placed and routed, with its four slices above and the two line-buffer macro groups below (M6 and above left out; run release-2)](runs/img/cr_top_final.png)
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its layouts come from
-the clean `make signoff` run `clean-2` (a new clone at `96d8c0f`, build/
-empty), which built both levels to GDS. The slice then went through the
-post-route ECO stage (`make slice-eco`, added at `cf81963`), and both levels
-were signed off from checkouts at `0bb05be` (slice, `slice-eco-2`) and
-`7578625` (top, `top-clean-2`, after its committed feed points were brought
-in line with the grid). So the release's layouts were not made by one
-`make signoff` from one commit: that run is still to be made, from this
-commit. `runs/README.rst` records each run.
+Release 1.0 is the commit that carries this README. Its layouts and
+figures come from the release run `release-2`: `make signoff` from a new
+clone at `1d82280` with `build/` empty, which built both levels to GDS
+with their post-route ECOs, signed off each level and ran the project's
+own checks in 17,387 s (4 h 50 min). `make handoff` then ran in the same clone at
+`350f809`, whose changes from `1d82280` are the hand-off's Liberty and the
+records. The commits after it change the make order of the checks
+(`-k`), `signoff/pending` and the documents, not the flow. `runs/README.rst`
+records each run, and `runs/logs/release-2.txt` holds the excerpts.
 
-- **`cr_slice` is signed off**: `SIGNOFF PASS cr_slice`, 28 checks passed
-  (`slice-eco-2`).
-- **`cr_top` is not signed off**: `SIGNOFF OPEN cr_top`, 29 checks passed (drc, lvs, ir, clocks, rtl,
-  levels and gatesim among them); slack stays open on hold at FF, -2.5 ps
-  on 6 endpoints (`top-clean-2`).
-  The open items stand in `signoff/pending`.
-- Flat timing of both levels (`make check-timing`) meets setup in every mode at SS (+0.1 ps) and
-  the port-register clock spread (36.1 ps at SS, 36.5 ps at FF, limit
-  45.5 ps), and misses hold at FF by 7.6 ps on a broadcast hop into
-  `u_slice2` (and by 0.1 ps into `u_slice3`) in every mode.
+- **`cr_slice` is signed off**: `SIGNOFF PASS cr_slice`, 29 checks passed.
+- **`cr_top` is not signed off**: `SIGNOFF FAIL cr_top: 29 passed; failed: clocks`. Slack passes in
+  every mode at SS and FF (60 of 60 items), as do drc, lvs, ir, rtl,
+  levels, gatesim and record; the clocks check fails on the port registers' skew,
+  47.6 ps at SS against 45.45 ps, on 4 of 575 registers behind one slow
+  clock leaf. That item stands in `signoff/pending`.
+- **Flat timing of both levels misses** (`make check-timing`): setup
+  -11.8 ps at SS in func and mbist, hold -8.3 ps at FF, and the port
+  registers' spread (59.0 ps at SS against 45.5 ps), because the top's tree
+  reaches the four slices up to 54 ps apart and the slice views carry
+  neither that spread nor a slew limit on their pins (`runs/README.rst`,
+  release-2).
+- The project's checks on the release layouts: the four-state reset, the
+  scan shift of each level and of all 72 chains of the flat routed netlist,
+  and the gate-level MBIST of all 40 macros (5,382 cycles, forced faults
+  flagged on the right macros) pass; the slice's utilization target and
+  flat timing fail.
+- `signoff run --release` ran on `cr_slice` only (`SIGNOFF PASS
+  cr_slice`); the top has an open item.
 
 **RTL freeze** is declared at commit `729564f`: the RTL, model and bench as of
 that commit. A later RTL or bench change needs a reason from a report, a
@@ -41,32 +50,33 @@ review or a failing test, named in its commit message.
 
 ## Targets and results
 
-Each figure names its run in `runs/README.rst` and the commit whose files
-made it. Sign-off figures come from `signoff run` on the routed layout.
+Each figure names its run in `runs/README.rst`; `release-2` is the
+clean run at `1d82280`. Sign-off figures come from `signoff run` on the
+routed layout.
 
-| Target | Required | Measured | Run (commit) |
+| Target | Required | Measured | Run |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 12 of 12 (sign-off bench check, 16 items) | `top-clean-2` (`7578625`) |
-| Drain throughput | at least 64 bytes a cycle | 64 (70.4 GB/s at 1.1 GHz) | bench `workload` (`7578625`) |
-| MBIST of all 40 macros | at most 12,000 cycles | 5,382 on the RTL; on the flat routed netlist every macro tested and passing in 5,382 cycles with its flags read over the ring, and both forced faults flagged on their own macros | bench `mbist`; `make check-gate-mbist` on `top-clean-2` with `slice-eco-2` |
-| Coverage | 90% lines and branches | passes at both levels (sign-off coverage, 3 of 3 items) | `slice-eco-2` (`0bb05be`), `top-clean-2` (`7578625`) |
-| Mutants | 26 of 30 and 14 of 20 | passes at both levels (sign-off mutants, 2 of 2 items) | `slice-eco-2`, `top-clean-2` |
-| Slice cells | about 24,000 | 24,765 (synthesis) | `clean-2` (`96d8c0f`) |
-| Slice die area | at most 11,500 um2 | 11,484 um2 | `slice-eco-2` (sign-off goals) |
-| Slice utilization | 56% | 58.70% final (miss: tree, hold repair and margins on a locked outline) | `slice-eco-2` (`scripts/measure_targets.tcl`) |
-| Slice setup / hold at SS / FF | met | +10.6 ps / +9.9 ps | `slice-eco-2` (sign-off) |
-| Slice clock | insertion short and stated | 371.1 ps mean at SS (315.7 to 408.0 ps); port registers within sign-off's 45.45 ps | `slice-eco-2` |
-| Slice static drop | 0.5% | 0.31% VDD, 0.32% VSS | `slice-eco-2` (sign-off) |
-| Slice GDS, DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slice-eco-2` (`0bb05be`) |
-| Top setup / hold | met in every mode at SS and FF | setup +0.06 ps at SS; hold -2.5 ps at FF in func and mbist (6 endpoints), -1.5 ps in shift (5) | `top-clean-2` (sign-off) |
-| Top clock | balanced to the slices' registers | port registers within 36.1 ps (SS) and 36.5 ps (FF) of their mean (limit 45.5 ps); insertion 579.2 ps mean at SS | `top-clean-2` (`make check-timing`, `scripts/measure_targets.tcl`) |
-| Channels between slices | at most 12 um | 10.08 um | `top-clean-2` |
-| Static drop, top share | 2.5% | 1.52% VDD, 1.50% VSS | `top-clean-2` (sign-off) |
-| SLVT share | at most 25% | 0% at both levels | `slice-eco-2`, `top-clean-2` |
-| Scan chains | 72, none over 450 | 72 (48 in slices, 24 top), longest 266; all 72 chains of the flat routed netlist (13,845 flops) shift their level's length and pattern | `make check-scan-flat` on `top-clean-2` with `slice-eco-2` |
-| Top GDS and sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, slack (hold at FF) open | `top-clean-2` (`7578625`) |
-| Flat timing, all modes | met | setup met at SS in every mode (+0.1 ps); hold at FF -7.6 ps on a broadcast hop into `u_slice2` in every mode | `top-clean-2` with `slice-eco-2` (`make check-timing`) |
-| Hand-off views | built by make | every view of both levels built in 3 min; LEF pins match the final DEF at both levels; handoff-check fails, since the top timed on the slice's Liberty reads the hops up to 51.7 ps (setup, SS) and 6.1 ps (hold, FF) better than flat timing | `make handoff`, `make handoff-check` |
+| Bench on the RTL | every run passes | 16 of 16 sign-off bench items at both levels | `release-2` |
+| Drain throughput | at least 64 bytes a cycle | 64 (70.4 GB/s at 1.1 GHz) | `release-2` (bench `workload`) |
+| MBIST of all 40 macros | at most 12,000 cycles | 5,382 on the RTL; on the flat routed netlist every macro tested and passing in 5,382 cycles with its flags read over the ring, and both forced faults flagged on their own macros | `release-2` |
+| Coverage | 90% lines and branches | 100% lines and branches at the slice; passes at the top (3 of 3 items) | `release-2` |
+| Mutants | 26 of 30 and 14 of 20 | 90% and 90% at the slice; passes at the top (2 of 2 items) | `release-2` |
+| Slice cells | about 24,000 | 24,765 (synthesis) | `release-2` |
+| Slice die area | at most 11,500 um2 | 11,484 um2 | `release-2` (sign-off goals) |
+| Slice utilization | 56% (1 point of tolerance) | **58.70% final, missed** (best attempt 58.00%, not signed off) | `release-2`; attempts `trial-leaf-1`, `trial-margin-1` |
+| Slice setup / hold at SS / FF | met | +10.6 ps / +9.9 ps | `release-2` (sign-off) |
+| Slice clock | insertion short and stated | 371.1 ps mean at SS (315.7 to 408.0 ps), 92.3 ps skew over 1,799 flops; port registers within sign-off's 45.45 ps | `release-2` |
+| Slice static drop | 0.5% | 0.32% | `release-2` (sign-off) |
+| Slice GDS, DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; PASS with `--release` | `release-2` |
+| Top setup / hold | met in every mode at SS and FF | setup +7.6 ps at SS, hold +6.2 ps at FF (sign-off, slices as Liberty views) | `release-2` |
+| Top clock | balanced to the slices' registers | **missed**: port registers 47.6 ps from their mean at SS (limit 45.45 ps, 4 of 575); insertion 583.9 ps mean (547.6 to 695.8 ps), 148.3 ps skew over 6,116 flops | `release-2` (sign-off, `scripts/measure_targets.tcl`) |
+| Channels between slices | at most 12 um | 10.08 um | `release-2` |
+| Static drop, top share | 2.5% | 1.52% | `release-2` (sign-off) |
+| SLVT share | at most 25% | 0% at both levels | `release-2` |
+| Scan chains | 72, none over 450 | 72 (48 in slices, 24 top), longest 266; each level's routed netlist shifts its chains (12 and 24); all 72 chains of the flat routed netlist (13,845 flops) shift their level's length and pattern | `release-2` |
+| Top GDS and sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 29 checks pass, clocks (port skew) fails; that item is now in `signoff/pending` | `release-2` |
+| Flat timing, all modes | met | **missed**: setup -11.8 ps at SS (func, mbist), hold -8.3 ps at FF, port registers within 59.0 ps (SS) and 52.5 ps (FF) of their mean against 45.5 ps | `release-2` (`make check-timing`) |
+| Hand-off views | built by make | every view of both levels in 374 s; LEF pins match the final DEF; handoff-check fails on 1 of 16 hop checks (the slice view 1.3 ps optimistic for setup at FF, bound 1.0 ps) | `make handoff`, `make handoff-check` after `release-2` |
 
 ## Layout of the repository
 
@@ -99,8 +109,8 @@ KLayout, all as installed on the machine.
 | `make slice-place`, `make top-place` | each level through placement |
 | `make check-reset` | the four-state reset simulation in Icarus |
 | `make slice-final`, `make top-final` | each level to GDS |
-| `make slice-eco` | the post-route ECO of the routed slice, into `6_eco.*` (the slice's final database) |
-| `make signoff` | both levels to GDS with the slice's ECO, sign-off on each, then flat timing, gate-level MBIST, scan shift through all 72 chains, targets and reset checks |
+| `make slice-eco`, `make top-eco` | the post-route ECO of each routed level, into `6_eco.*` (its final database) |
+| `make signoff` | both levels to GDS with their ECOs, sign-off on each, then flat timing, gate-level MBIST, scan shift through all 72 chains, targets and reset checks |
 | `make check-timing` | flat timing of both levels in every mode at SS and FF, from the sign-off netlists and parasitics |
 | `make check-gate-mbist`, `make check-scan-flat` | MBIST of all 40 macros and the scan shift of all 72 chains on the flat routed netlist |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff/`, and their read-back |
@@ -116,29 +126,41 @@ and sign-off's early checks of both levels, and closes with a line
 
 ## Open items
 
-- The top's hold at FF: -2.5 ps from `scan_in[23]` into `u_slice1`'s scan
-  input 11, and up to -1.5 ps on five broadcast hops into `u_slice2`
-  (`signoff/pending`). Flat timing reads those hops at -7.6 ps, because the
-  slice's Liberty view is written without the SDC's derates
-  (`write_timing_model` drops them), so the top's flow and sign-off see the
-  hops 5 to 7 ps better than they are. A post-route ECO of the top would add
-  the hold buffers, but `make top-eco` stopped on DRT-1231 (a pin without an
-  access point) in its only trial and has no retry, so it is not in
-  `make signoff`.
-- `make handoff-check` fails on the same cause: the slice's Liberty is up to
-  about 50 ps optimistic for setup at SS on the hops (up to 51.7 ps for
-  setup at SS and 6.1 ps for hold at FF on the final layouts).
-- The slice's utilization is 58.70% against the 56% target (1 point of
-  tolerance). The outline is locked (at most 11,500 um2), and the tree, hold
-  repair and the 40 ps setup and 35% slew margins add 2.6 points to the
-  placed 56%. About 450 hold buffers sit on scan hops between flops of
-  different clock leaves; ordering the chains by leaf would save about
-  0.3 points and was not tried.
-- The release's layouts come from `clean-2` plus the slice's ECO and two
-  sign-off runs on later commits, not from one `make signoff` at one commit.
-  The commit that carries this README has not been through a whole
-  `make signoff`.
-- `signoff run --release` was not run, because the top has pending items.
+Each figure is from `release-2` unless another run is named.
+
+- **The top's clock tree.** Sign-off's clocks check fails on the port
+  registers' skew at SS and TT (47.6 ps against 45.45 ps, 4 of 575
+  registers behind `clkbuf_leaf_4_clk_regs`, a leaf that takes 108.8 ps
+  where another leaf of about as many sinks takes 73.6 ps); these four items stand in
+  `signoff/pending`. Over all flops the top's `clk` insertion runs from
+  547.6 to 695.8 ps, and the four slices' column registers arrive at means
+  of 560.5 to 614.0 ps at SS. clean-2's top, built on the slice's own views
+  before its ECO, met the skew (36.1 ps); release-2's top, built on the ECO
+  slice's views, does not. The cause was not found in this session.
+- **Flat timing** misses in every mode (setup -11.8 ps at SS, hold -8.3 ps
+  at FF, port registers within 59.0 ps against 45.5 ps), from the same
+  tree: the port budgets count from the mean arrival over the top's and
+  the slices' port registers, which lie up to 54 ps apart.
+- **Slews at the slice's pins.** The top drives some slice inputs with
+  slews far over the 320 ps limit at SS (`scan_in[11]` 1,261 ps,
+  `ring_rst_n` 1,157 ps, `scan_mode` 1,076 ps). The slice's Liberty view has
+  no slew limit on its pins, so neither the top's repair nor sign-off
+  judges those nets; flat timing shows them inside the slices.
+- **The flow's slice views** (`make slice-views`), with which the top is
+  built and signed off, lack the SDC's derates and the top's slews on their
+  setup and hold arcs. The hand-off views have them (`scripts/handoff_views.tcl`);
+  the flow does not use them yet.
+- `make handoff-check` fails on 1 of its 16 hop checks: the slice's view
+  is 1.3 ps optimistic for setup at FF into `u_slice1` (bound 1.0 ps, 500.7
+  ps of slack). The other 15 are met, the view up to 11 ps pessimistic.
+- **Slice utilization** is 58.70% against 56% (1 point of tolerance), after
+  three attempts (`runs/README.rst`, trial-margin-1): the macros' clock
+  branch, chains ordered by clock leaf (58.52%), and halved repair
+  margins on top of that (58.00%, which failed sign-off on setup and port
+  skew). The outline is locked (at most 11,500 um2), and most of the
+  growth after placement is hold buffers at the staging macros' inputs,
+  whose model asks 50 ps of hold.
+- `signoff run --release` was not run on the top, which has open items.
 - Mutants: survivors at both levels are listed in the sign-off logs and
   argued in `doc/verification.rst`; the pop-credit bit of the sequencer
   (`cr_stage_seq.sv`) that can never decide a fetch is among them.
