@@ -116,7 +116,7 @@ KLayout, all as installed on the machine.
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff/`, and their read-back |
 | `make doc-tables` | the pin and scan tables of `doc/integration.rst`, from the final databases |
 
-`make ci` takes about 15 minutes on this machine's 15 cores (863 s and 954 s in two runs of this session). It runs
+`make ci` takes about 15 minutes on this machine's 15 cores (863 s and 954 s in two runs on 2026-12-25). It runs
 sign-off's lock, design, bench, coverage and mutant checks, the
 24- and 48-lane staging runs, the four-state reset simulation, the slice flow
 through placement with its flow and floorplan checks (and the floorplan check
