@@ -136,7 +136,7 @@ Each figure is from `release-2` unless another run is named.
   547.6 to 695.8 ps, and the four slices' column registers arrive at means
   of 560.5 to 614.0 ps at SS. clean-2's top, built on the slice's own views
   before its ECO, met the skew (36.1 ps); release-2's top, built on the ECO
-  slice's views, does not. The cause was not found in this session.
+  slice's views, does not. Its cause has not been found.
 - **Flat timing** misses in every mode (setup -11.8 ps at SS, hold -8.3 ps
   at FF, port registers within 59.0 ps against 45.5 ps), from the same
   tree: the port budgets count from the mean arrival over the top's and
