@@ -216,6 +216,11 @@ proc handoff_shift_lib {lib shifts note} {
       }
     }
     lappend out $line
+    # Each input leads to a cell input, whose Liberty limit in this kit is
+    # 320 ps; write_timing_model drops it.
+    if {[regexp {^(\s*)direction : input;$} $line -> indent] && $pin ni {VDD VSS}} {
+      lappend out "${indent}max_transition : 320;"
+    }
   }
   set fh [open $lib w]
   puts -nonewline $fh [join $out "\n"]
