@@ -3,37 +3,25 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# before legalizing, let each fence take the other cells that lie inside it
-# Global placement lets other cells into these fences and repair buffers
-# join no group, but the legalizer keeps non-members out of a fence, so one
-# left deep inside a wide fence cannot be placed (DPL-0017). A cell counts
-# as inside by its centre: a repair buffer at a port can lie with its
-# origin below the first row, under a fence, and was then taken by none
-# (wire9662 at y 0.214 um under the centre fence, DPL-0036, run release-1).
+# Before legalizing, drop the fences: they guide global placement only,
+# and the tree builder's buffers could not be legalized inside them later
+# either (pre_cts.tcl). Kept for legalization, they failed it twice: a
+# repair buffer left under a fence (DPL-0036, release-1), and, once the
+# cells lying inside each fence had been made its members, a centre-fence
+# member that the legalizer's fall-back put at a corner of the fence
+# (DPL-0017, 1,848 cells adopted, after the slice view gained its pin slew
+# limit). Legalized without them, no cell moved more than 9.2 um.
 if {[llength [$block getRegions]] > 0} {
-  set adopted 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || ![$inst isPlaced]
-        || [$inst isFixed]} {
-      continue
-    }
-    set bbox [$inst getBBox]
-    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
-    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-    foreach region [$block getRegions] {
-      foreach box [$region getBoundaries] {
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          [lindex [$region getGroups] 0] addInst $inst
-          incr adopted
-          break
-        }
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
       }
-      if {[$inst getGroup] ne "NULL"} {
-        break
-      }
+      odb::dbGroup_destroy $group
     }
+    odb::dbRegion_destroy $region
   }
-  puts "cr_top: $adopted cells joined the fence they lie in"
+  puts "cr_top: fences dropped before legalizing"
   return
 }
 
