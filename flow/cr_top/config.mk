@@ -51,6 +51,8 @@ CR_SLICE_VIEWS ?= $(PROJECT_DIR)/build/cr_slice/results
 export CR_SLICE_LEF = $(CR_SLICE_VIEWS)/cr_slice.lef
 CR_SLICE_SLOW_LIB = $(CR_SLICE_VIEWS)/cr_slice_slow.lib
 CR_SLICE_FAST_LIB = $(CR_SLICE_VIEWS)/cr_slice_fast.lib
+# the slice's mean clock insertions at SS, which the top's trees are balanced to
+export CR_SLICE_INSERTION = $(CR_SLICE_VIEWS)/cr_slice_slow.insertion
 
 # macros
 CR_RAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef

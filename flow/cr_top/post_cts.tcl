@@ -78,6 +78,28 @@ foreach index {0 1 2 3} {
   }
 }
 
+# Give each slice's clk branch a buffer half way from the pair's buffer to
+# the pin's buffer. Unsplit, each of the two 59 um branches routed with 1.3
+# and 2.6 kohm, and the slices' clk pins came 31 ps apart at SS (release-2).
+foreach index {0 1 2 3} {
+  # insert_buffer appends a number to the pin buffer's name
+  set pin [[$block findInst u_slice$index] findITerm clk]
+  set pin_buffer [[[$pin getNet] getFirstOutput] getInst]
+  set load [$pin_buffer findITerm A]
+  set driver [[$load getNet] getFirstOutput]
+  lassign [$load getAvgXY] ok load_x load_y
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_R \
+    -load_pins [get_pins [$pin_buffer getName]/A] \
+    -location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {$load_y / double($dbu)}]] \
+    -buffer_name clkbuf_slice${index}_clk_half -net_name clknet_slice${index}_clk_half
+  puts "post_cts: clkbuf_slice${index}_clk_half half way from [[$driver getInst] getName]"
+}
+
+# Put the register tree's branch buffers at the centre of their loads.
+source $::env(CR_FLOW_DIR)/cr_top/clock_balance.tcl
+cr_centre_branch_buffers clk_regs 3 20
+
 # Hang each line-buffer macro on a buffer of its own, fed from the net above
 # the nearest register leaf. Hung on a leaf itself, a macro's clock pin 40 to
 # 50 um away slowed that leaf's edges to 81 ps at TT (top-route-5).
@@ -86,6 +108,16 @@ cr_buffer_macro_clocks clkbuf_leaf_*_clk_regs 1 BUFx12_ASAP7_75t_R
 # split the ring_clk leaves that span the block
 source $::env(CR_FLOW_DIR)/lib/clock_leaves.tcl
 cr_split_far_sinks clknet_*ring_clk 30 BUFx12_ASAP7_75t_R
+
+# Balance the register tree against the slices' registers (the slice pin
+# plus the slice's own insertion at SS). In release-2 the slices' column
+# registers came 24 to 68 ps after the top's, and flat timing failed.
+cr_balance_slices clk {u_slice0 u_slice1 u_slice2 u_slice3} $::env(CR_SLICE_INSERTION) \
+  BUFx12_ASAP7_75t_R 12 4
+# ring_clk alike: in release-2's flat timing the slices' ring registers came
+# 77 ps after the top's at FF, and the ring_out_valid output missed hold.
+cr_balance_slices ring_clk {u_slice0 u_slice1 u_slice2 u_slice3} $::env(CR_SLICE_INSERTION) \
+  BUFx12_ASAP7_75t_R 12 6
 
 # read the constraints against the built tree, then repair and legalize
 set ::clock_tree_built 1

@@ -1,7 +1,8 @@
 # cr_top clock tree set-up
 
-# Drop the placement fences. They only guide global placement, and the
-# tree's buffers, which join no group, could not be legalized inside them.
+# Drop any placement fence that is left. They only guide global placement
+# (place_guides.tcl drops them before legalizing), and the tree's buffers,
+# which join no group, could not be legalized inside them.
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
