@@ -7,7 +7,7 @@ DOC_WORK := build/doc
 DOC_SLICE_RESULTS ?= build/cr_slice/results
 DOC_TOP_RESULTS ?= build/cr_top/results
 DOC_SLICE_RUN ?= release-2
-DOC_TOP_RUN ?= release-2
+DOC_TOP_RUN ?= top-balance-1
 
 .PHONY: doc-tables doc-pins doc-scan doc-selftest
 

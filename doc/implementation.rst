@@ -115,17 +115,36 @@ and the slices' clock pins about 360 ps earlier (run ``top-route-3``). The
 port budgets count from each level's mean arrival, so they hold with this
 insertion. ``ring_clk`` is a small tree from the west edge.
 
-At the top, two things are added after the tree builder, in
-``flow/cr_top/post_cts.tcl``. The builder hangs the four slices in pairs on
-two buffers, and left those off centre, so the buffers that feed only slices
-are moved to the centre of the pins that they feed and each slice clock pin
-gets a BUFx12 beside it. Each line-buffer macro gets a BUFx12 of its own,
-fed from the net above the nearest register leaf, because a macro's clock
-pin 40 to 50 um from a leaf slowed that leaf's edges past 60 ps at TT. With
-both, the slices' and the top's port registers lie within 36.1 ps of their
-mean at SS (flat timing), the clock pins of both levels meet sign-off's
-60 ps at TT, and the top's registers arrive at 579 ps on average at SS (551
-to 630 ps, run ``top-clean-2``).
+At the top, these are added after the tree builder, in
+``flow/cr_top/post_cts.tcl`` and ``flow/cr_top/clock_balance.tcl``:
+
+- The builder hangs the four slices in pairs on two buffers, and left those
+  off centre, so the buffers that feed only slices are moved to the centre
+  of the pins that they feed, each slice clock pin gets a BUFx12 beside it,
+  and each slice's ``clk`` branch a BUFx12 half way to the pair's buffer
+  (unsplit, two such 59 um branches routed at 1.3 and 2.6 kohm and reached
+  their slices 31 ps apart, run ``release-2``).
+- Each branch buffer of the register tree that stands more than 20 um from
+  the centre of its loads moves there. The builder had left two of them
+  50 and 70 um from their leaves, whose registers then came 30 ps late and
+  broke sign-off's port-register skew (run ``release-2``).
+- Each line-buffer macro gets a BUFx12 of its own, fed from the net above
+  the nearest register leaf, because a macro's clock pin 40 to 50 um from a
+  leaf slowed that leaf's edges past 60 ps at TT.
+- The register trees of ``clk`` and ``ring_clk`` are balanced against the
+  slices' registers: the slices' pin arrival plus the slice's insertion
+  from its slow view's ``.insertion`` file, against the mean arrival at the
+  top's flip-flops. Buffers go where the slices' branch leaves the tree, on
+  the early side, until the two lie within 12 ps (``ring_clk`` took three
+  in run ``top-balance-1``).
+
+In ``top-balance-1`` the top's port registers lie within 19.1 ps of their
+mean at SS (sign-off), the slices' and the top's within 41.4 ps (flat
+timing), the clock pins of both levels meet sign-off's 60 ps at TT, and the
+top's registers arrive at 581.4 ps on average at SS (555.8 to 637.7 ps).
+The balance is made on the placement's estimate, which under-rates the
+long routed branches to the slices: routed, the slices' column registers
+come 29.8 to 58.7 ps after the top's ``act_*`` registers.
 
 Slice port budgets
 ------------------
