@@ -96,8 +96,9 @@ First review
      - grid analysis of the top at floorplan (1.16% VDD, 1.06% VSS, run
        ``top-place-2``); the slice's sign-off drop 0.19% VDD, 0.20% VSS (run
        ``slice-vias-1``); the top's sign-off drop 1.48% VDD and 3.88% VSS
-       (run ``top-route-6``), so VSS misses in the bottom row under the first
-       line-buffer macro group and stands in ``signoff/pending``
+       (run ``top-route-6``) missed on VSS in the bottom row under the first
+       line-buffer macro group; after the grid's fix, 1.52% VDD and 1.50%
+       VSS (runs ``release-2`` and ``top-balance-1``)
    * - DR-11
      - The top's clock was balanced to the slice pins, so the stage-2 to
        slice-input hop missed hold at FF and the port registers' skew was
@@ -110,7 +111,12 @@ First review
        and setup at SS by 44.8 ps or more, and the port registers lie within
        43.4 ps of their mean at SS and 43.1 ps at FF (limit 45.5 ps). In
        ``top-route-5`` the slices' clocks were 89 ps apart and two hops
-       missed hold at FF
+       missed hold at FF, and in ``release-2`` one hop missed hold by 0.5 ps
+       and the port registers spread 59.0 ps. In ``top-balance-1``, with
+       the top's trees balanced to the slices' registers by
+       ``flow/cr_top/clock_balance.tcl``, the hops meet hold at FF by 5.3 ps
+       or more and setup at SS by 73.2 ps or more, and the port registers
+       lie within 41.4 ps (SS) and 34.9 ps (FF)
    * - DR-12
      - Strided interleave cut intake to 1/P of the stream.
      - serious

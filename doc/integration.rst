@@ -228,7 +228,10 @@ Clocks
 Sign-off takes each clock pin as driven by a BUFx4, with 27 ps of setup and
 8 ps of hold uncertainty. Each clock is a tree of BUFx12 from its pin. The
 top's tree delays its own registers so that they arrive with the slices'
-registers, whose insertion the slice's timing views carry
+registers: the slice's views carry its insertion in their arcs, and a
+``.insertion`` file beside each view gives the mean arrival from each clock
+pin at the slice's flip-flops, to which ``flow/cr_top/clock_balance.tcl``
+balances the top's register trees after the tree is built
 (:doc:`implementation`, section Clocks).
 
 The table gives the clock arrival at the port registers, from the clock pin.
@@ -246,29 +249,31 @@ budget.
      - FF (ps)
      - Run
    * - ``act_*`` registers of ``cr_top``, mean (range)
-     - 537.5 (514.1 to 594.1)
-     - 289.6 (272.4 to 338.0)
-     - ``release-2``, ``make check-timing``
+     - 535.9 (528.4 to 548.7)
+     - 284.8 (279.3 to 295.4)
+     - ``top-balance-1``, ``make check-timing``
    * - ``col_*`` registers of ``u_slice0`` to ``u_slice3``, mean of each
-     - 584.5, 614.0, 570.2, 560.5
-     - 339.1, 365.0, 329.3, 320.6
-     - ``release-2``, ``make check-timing``
+     - 565.7, 569.1, 592.9, 594.6
+     - 323.3, 325.4, 341.4, 342.2
+     - ``top-balance-1``, ``make check-timing``
    * - ``act_*`` and ``col_*`` registers together, mean (spread about it)
-     - 564.6 (59.0)
-     - 319.1 (52.5)
-     - ``release-2``, ``make check-timing``
+     - 562.9 (41.4)
+     - 314.0 (34.9)
+     - ``top-balance-1``, ``make check-timing``
 
 The spread of the port registers about their mean may be at most 45.5 ps on
-``clk`` (5% of the period) and 250 ps on ``ring_clk``. In release-2 the
-spread is 59.0 ps at SS and 52.5 ps at FF, over the limit: the top's tree
-reaches ``u_slice1`` about 45 ps after ``u_slice3`` (see `Sign-off
-status`_). Sign-off's clocks check holds each level's own port registers
-to the limit: the slice's pass, and the top's miss it by 2.2 ps at SS
-(4 of 575 registers). Flat timing was not run at TT.
-Over all 6,116 flops of the top, the ``clk`` insertion at SS is 583.9 ps on
-average (547.6 to 695.8 ps) with 148.3 ps of skew, and over the slice's
-1,799 flops 371.1 ps (315.7 to 408.0 ps) with 92.3 ps of skew
-(``scripts/measure_targets.tcl``, release-2). Sign-off limits the slew at
+``clk`` (5% of the period) and 250 ps on ``ring_clk``. In top-balance-1 the
+spread is 41.4 ps at SS and 34.9 ps at FF, within the limit. The slices
+still arrive after the top's registers, the east pair (``u_slice2``,
+``u_slice3``) about 25 ps after the west pair: the top's tree was balanced
+on the placement's estimate, which under-rates the long routed branches to
+the slices (README, Open items). Sign-off's clocks check holds each
+level's own port registers to the limit, and both pass (the top's within
+19.1 ps at SS). Flat timing was not run at TT.
+Over all 6,116 flops of the top, the ``clk`` insertion at SS is 581.4 ps on
+average (555.8 to 637.7 ps) with 81.9 ps of skew (top-balance-1), and over
+the slice's 1,799 flops 371.1 ps (315.7 to 408.0 ps) with 92.3 ps of skew
+(release-2; ``scripts/measure_targets.tcl``). Sign-off limits the slew at
 every clock pin to 60 ps at TT, and both levels meet it.
 
 Resets and modes
@@ -374,13 +379,13 @@ the two differ. The pad positions follow from the die size.
      - 14.355 + 50 i, i = 0 to 9
      - 17.205 + 50 j, j = 0 to 3
      - 960
-     - ``top-clean-2``, ``release-2``
+     - ``top-clean-2``, ``release-2``, ``top-balance-1``
    * - VSS
      - 27
      - 39.355 + 50 i, i = 0 to 8
      - 42.205 + 50 j, j = 0 to 2
      - 648
-     - ``top-clean-2``, ``release-2``
+     - ``top-clean-2``, ``release-2``, ``top-balance-1``
 
 The static drop limit is 3% of the 0.7 V supply on each rail, counted from
 the feed points. It is shared as 0.5% inside a slice and 2.5% from the feed
@@ -404,7 +409,7 @@ network up to the pads is not part of it.
      - 2.5%
      - 1.52% (10.6 mV, in ``u_slice1``)
      - 1.50% (10.5 mV, in ``u_slice3``)
-     - ``release-2``, sign-off ir check
+     - ``release-2``, ``top-balance-1``, sign-off ir check
 
 Memory BIST
 -----------
@@ -473,9 +478,10 @@ budgets`_). The stream and column ports keep their functional budgets in
 shift mode. The scan shift simulation (``scripts/scan_shift_sim.sh``, which
 ``make signoff`` runs on the final databases) shifts a pattern through every
 chain of a routed netlist in Icarus and compares it at ``scan_out``. It
-passed on the top's 24 chains and the slice's 12 in ``release-2``.
-``make check-scan-flat`` shifts all 72 chains of the flat netlist through
-the top's scan ports.
+passed on the top's 24 chains and the slice's 12 in ``release-2`` and
+``top-balance-1``. ``make check-scan-flat`` shifts all 72 chains of the flat
+netlist through the top's scan ports (13,845 flops, passed in
+``top-balance-1``).
 
 Hand-off views
 --------------
@@ -486,7 +492,7 @@ missing: for each of ``cr_slice`` and ``cr_top`` the GDS, the LEF abstract,
 the routed netlist, Liberty at SS, TT and FF, SPEF for each corner and the
 SDC of func, mbist and shift. The kit's extraction rules hold one RC model,
 so the three SPEF files are one extraction. In release-2 it took 374 s on
-this machine.
+this machine, and 1,243 s in top-balance-1 beside two sign-off runs.
 
 Each Liberty view is written by ``write_timing_model`` in a session of its
 own, with one corner loaded and from the flow's SDC without its driving
@@ -509,30 +515,32 @@ at its pins costs setup inside the block: on the slice's ``bc_*`` pins,
 100 ps of slew cost about 31 ps at SS. Time the tile's drivers with this in
 mind, or ask for views at the tile's slews.
 
-The top gives some slice pins large slews at SS: ``scan_in[11]`` 1,261 ps,
-``ring_rst_n`` 1,157 ps, ``scan_mode`` 1,076 ps and the other ``scan_in``
-pins up to 901 ps (release-2, ``build/handoff_work/cr_top/slice_slews_SS.txt``).
-The slice's view has no slew limit on its pins, so neither the top's flow
-nor sign-off buffers or judges those nets (see Open items in the README).
+Each input pin of both levels' Liberty views carries the kit's 320 ps
+limit on a cell input, which ``write_timing_model`` drops; keep the slew
+at every pin under it. With that limit in the slice's flow views, the top's
+repair buffers its nets to the slices: the largest slew at a slice pin is
+261 ps at SS (``scan_en``, top-balance-1,
+``build/handoff_work/cr_top/slice_slews_SS.txt``), where release-2's top,
+built on views without it, gave ``scan_in[11]`` 1,261 ps.
 
 ``make handoff-check`` reads the views back. The LEF pins of both levels
 match their final DEF (names, layers, sides and order). The top timed with
 the slice's Liberty is compared with flat timing on the broadcast hops into
 each slice, where the view may show at most 1.0 ps more slack than flat
-timing. After release-2, 15 of the 16 hop checks pass, with the view up to
-11 ps pessimistic; setup at FF into ``u_slice1`` reads 502.0 ps against
-500.7 ps flat, 1.3 ps optimistic, and fails the check. The report is
-``build/handoff/cr_top_model_timing.txt``. The worst slacks of the two
-differ more, because flat timing counts the slices' registers into the
-port budgets' mean clock arrival and the model cannot: setup at SS reads
--11.8 ps flat and +7.6 ps on the model.
+timing. In top-balance-1 all 16 hop checks pass, with the view 2.9 to 11.4
+ps pessimistic (after release-2, setup at FF into ``u_slice1`` had read 1.3
+ps optimistic). The report is ``build/handoff/cr_top_model_timing.txt``.
+The worst slacks of the two differ more where the port budgets count: flat
+timing counts the slices' registers into their mean clock arrival and the
+model cannot.
 
 Sign-off status
 ---------------
 
-``cr_slice`` is signed off and ``cr_top`` is not. Both levels come from the
-release run ``release-2``, a clean ``make signoff`` at 1d82280 with their
-post-route ECOs. ``runs/README.rst`` records each run.
+Both levels are signed off. ``cr_slice`` comes from the release run
+``release-2``, a clean ``make signoff`` at 1d82280 with its post-route ECO,
+and ``cr_top`` from ``top-balance-1``, rebuilt from synthesis on that slice
+database with its post-route ECO. ``runs/README.rst`` records each run.
 
 .. list-table::
    :header-rows: 1
@@ -543,32 +551,17 @@ post-route ECOs. ``runs/README.rst`` records each run.
      - Checks passed
      - Open
    * - ``cr_slice``
-     - ``release-2``
-     - SIGNOFF PASS, and PASS with ``--release``
+     - ``release-2``, and again in ``top-balance-1``
+     - SIGNOFF PASS, and PASS with ``--release`` (both runs)
      - 29
      - none
    * - ``cr_top``
-     - ``release-2``
-     - SIGNOFF FAIL
-     - 29, slack, drc, lvs, ir, rtl, levels and gatesim among them
-     - clocks (port skew)
+     - ``top-balance-1``
+     - SIGNOFF PASS, and PASS with ``--release``
+     - 30
+     - none
 
-The open items stand in ``signoff/pending``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 40 16 30
-
-   * - Level
-     - Item
-     - Limit
-     - Run
-   * - ``cr_top``
-     - ``clk`` port registers 47.6 ps from their mean at SS (4 of 575,
-       ``u_linebuf/not_full`` among them, behind the slow leaf
-       ``clkbuf_leaf_4_clk_regs``), 45.49 ps at TT (1), in func and mbist
-     - 45.45 ps
-     - ``release-2``
+``signoff/pending`` is empty.
 
 Flat timing of both levels with the sign-off netlists and parasitics
 (``make check-timing``) covers the paths between the levels, which neither
@@ -583,22 +576,22 @@ sign-off run sees whole.
      - ``bc_*`` hops, hold at FF (ps)
      - Port registers' spread, SS / FF (ps)
    * - func
-     - -11.8 (``act_valid`` into ``u_linebuf/gen_load[4].u_copy``)
-     - -8.3 (``ring_out_valid``)
-     - +7.5, -0.5, +6.4 and +6.9 into ``u_slice0`` to ``u_slice3``
-     - 59.0 / 52.5 (limit 45.5)
+     - +9.2 (``u_lane_pack`` into ``u_bcast/u_launch``)
+     - +5.3 (``u_slice2/lane_data_q[203]``)
+     - +6.2, +9.8, +5.3 and +6.1 into ``u_slice0`` to ``u_slice3``
+     - 41.4 / 34.9 (limit 45.5)
    * - mbist
-     - -11.8
-     - -8.3
+     - +9.2
+     - +5.3
      - as in func
-     - 59.0 / 52.5
+     - 41.4 / 34.9
    * - shift
-     - -0.9 (the ``ring_rst_n`` max-delay path into ``u_slice3``'s synchronizer)
-     - -8.3 (``ring_out_valid``)
+     - +108.8 (into ``u_slice3``'s ring-reset synchronizer)
+     - +5.3
      - as in func
      - not judged (limit 500)
 
-All figures in this table are from ``release-2``.
+All figures in this table are from ``top-balance-1``; every run passes.
 
 The following were not run or not checked:
 
