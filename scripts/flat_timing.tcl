@@ -259,6 +259,90 @@ dict for {group pins} $groups {
     $group [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
 }
 
+# The broadcast hop: each slice's input registers (stage 3) against the
+# stage-2 registers under it that launch into them. The plan allows them
+# under 30 ps of skew; the skew of a pair is the capture register's clock
+# arrival less the launch register's.
+set hop_limit 30.0
+for {set index 0} {$index < 4} {incr index} {
+  if {![dict exists $stage_cells $index]} {
+    continue
+  }
+  set skews {}
+  set launch_arrivals {}
+  set capture_arrivals [dict create]
+  foreach cell [dict get $stage_cells $index] {
+    set launch_pin [register_pins [get_pins -of_objects $cell]]
+    if {[llength $launch_pin] != 1} {
+      continue
+    }
+    set launch [mean_arrival [lindex $launch_pin 0]]
+    if {$launch eq ""} {
+      continue
+    }
+    lappend launch_arrivals $launch
+    set captures [register_pins [sta::get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] \
+      -endpoints_only -flat -trace_arcs all]]
+    foreach pin $captures {
+      if {![string match "u_slice$index/*" [get_full_name $pin]]} {
+        continue
+      }
+      set capture [mean_arrival $pin]
+      if {$capture eq ""} {
+        continue
+      }
+      dict set capture_arrivals [get_full_name $pin] $capture
+      lappend skews [expr {$capture - $launch}]
+    }
+  }
+  if {[llength $skews] == 0} {
+    judge 0 "bc hop to u_slice$index: no clocked stage-2 to stage-3 register pair found"
+    continue
+  }
+  set captures [dict values $capture_arrivals]
+  set worst [tcl::mathfunc::max {*}[lmap skew $skews {expr {abs($skew)}}]]
+  set launch_mean [expr {[tcl::mathop::+ {*}$launch_arrivals] / [llength $launch_arrivals]}]
+  set capture_mean [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]
+  set summary [format "bc hop to u_slice$index: %d stage-2 registers (%.1f to %.1f ps, mean %.1f), %d stage-3 registers (%.1f to %.1f ps, mean %.1f), %d pairs, skew %.1f to %.1f ps (limit %.1f)" \
+    [llength $launch_arrivals] [tcl::mathfunc::min {*}$launch_arrivals] [tcl::mathfunc::max {*}$launch_arrivals] $launch_mean \
+    [llength $captures] [tcl::mathfunc::min {*}$captures] [tcl::mathfunc::max {*}$captures] $capture_mean \
+    [llength $skews] [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] $hop_limit]
+  if {$no_spef} {
+    puts "flat_timing: not judged, ideal clocks: $summary"
+  } else {
+    judge [expr {$worst <= $hop_limit}] $summary
+  }
+}
+
+# ring_clk: the top's registers and each slice's, reported, not judged
+set ring_groups [dict create]
+foreach pin [all_registers -clock_pins -clock ring_clk] {
+  if {[regexp {^u_slice([0-3])/} [get_full_name $pin] -> index]} {
+    dict lappend ring_groups "u_slice$index ring_clk" $pin
+  } else {
+    dict lappend ring_groups "top ring_clk" $pin
+  }
+}
+if {[dict size $ring_groups] == 0} {
+  judge 0 "ring_clk: no clocked register found"
+}
+foreach group [lsort [dict keys $ring_groups]] {
+  set arrivals {}
+  foreach pin [dict get $ring_groups $group] {
+    set arrival [mean_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    puts "flat_timing: $group: no clock arrival in mode $mode"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "flat_timing: %-16s %5d registers, clock arrival %.1f to %.1f ps, mean %.1f" \
+    $group [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+}
+
 # Judge the spread only on a built tree. The slices' port budgets allow a
 # port register 5% of the clk period from the mean.
 if {[llength $all_arrivals] > 0} {
