@@ -10,6 +10,13 @@ cr_branch_macro_clocks clkbuf_0_clk_regs BUFx12_ASAP7_75t_R
 source $::env(CR_FLOW_DIR)/lib/clock_leaves.tcl
 cr_split_far_sinks clknet_*ring_clk 30 BUFx12_ASAP7_75t_R
 
+# With CR_RAISE_GATE_CLOCKS = 1, clock every clock gate from one level
+# above its leaf (a trial; off in the flow).
+if {[env_var_equals CR_RAISE_GATE_CLOCKS 1]} {
+  source $::env(CR_FLOW_DIR)/lib/clock_gates.tcl
+  cr_raise_gate_clocks *
+}
+
 # With CR_SCAN_LEAF_ORDER = 1, order each scan chain leaf by leaf, so that
 # fewer scan hops cross between leaves and need hold buffers.
 if {[env_var_equals CR_SCAN_LEAF_ORDER 1]} {
