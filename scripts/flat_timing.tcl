@@ -154,6 +154,17 @@ if {!$no_spef} {
   }
 }
 
+# A what-if: FLAT_WHATIF names a Tcl file that changes the timing graph
+# (scripts/whatif_delay.tcl adds delay to named cells). Its figures are an
+# estimate for planning, never a pass: the run then ends with WHAT-IF and
+# exit status 1.
+set whatif ""
+if {[info exists ::env(FLAT_WHATIF)] && $::env(FLAT_WHATIF) ne ""} {
+  set whatif [input_file FLAT_WHATIF]
+  puts "flat_timing: WHAT-IF $whatif"
+  source $whatif
+}
+
 # report the worst paths
 foreach {side label} {max setup min hold} {
   set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
@@ -362,6 +373,10 @@ if {[llength $all_arrivals] > 0} {
 
 # report the verdict
 set parasitics [expr {$no_spef ? "NO SPEF" : "SPEF"}]
+if {$whatif ne ""} {
+  puts "flat_timing: WHAT-IF $mode $corner ($parasitics), $failures checks failed, not judged ($whatif)"
+  exit 1
+}
 if {$failures > 0} {
   puts "flat_timing: FAIL $mode $corner ($parasitics), $failures checks failed"
   exit 1
