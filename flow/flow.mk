@@ -48,7 +48,7 @@ slice-place: $(SLICE_STAMP)
 	$(SLICE_FLOW) place
 
 # redo the clock tree when its hooks change
-SLICE_CTS_HOOKS := $(PROJECT_DIR)/flow/scan/scan_leaf_order.tcl $(PROJECT_DIR)/flow/lib/clock_leaves.tcl $(PROJECT_DIR)/flow/lib/macro_clocks.tcl $(PROJECT_DIR)/flow/cr_slice/pre_cts.tcl $(PROJECT_DIR)/flow/cr_slice/post_cts.tcl
+SLICE_CTS_HOOKS := $(PROJECT_DIR)/flow/scan/scan_leaf_order.tcl $(PROJECT_DIR)/flow/lib/clock_leaves.tcl $(PROJECT_DIR)/flow/lib/clock_gates.tcl $(PROJECT_DIR)/flow/lib/clock_branches.tcl $(PROJECT_DIR)/flow/lib/macro_clocks.tcl $(PROJECT_DIR)/flow/cr_slice/pre_cts.tcl $(PROJECT_DIR)/flow/cr_slice/post_cts.tcl
 SLICE_CTS_STAMP := $(SLICE_WORK)/objects/cts_hooks.stamp
 
 $(SLICE_CTS_STAMP): $(SLICE_CTS_HOOKS) $(SLICE_STAMP)

@@ -10,6 +10,15 @@ cr_branch_macro_clocks clkbuf_0_clk_regs BUFx12_ASAP7_75t_R
 source $::env(CR_FLOW_DIR)/lib/clock_leaves.tcl
 cr_split_far_sinks clknet_*ring_clk 30 BUFx12_ASAP7_75t_R
 
+# With CR_CENTRE_BRANCHES = 1, move each branch buffer of the register
+# tree that stands more than 20 um from its loads to their centre, as the
+# top does (a trial; off in the flow). release-2's slice left
+# clkbuf_4_6__f_clk_regs 52.6 um from its seven leaves.
+if {[env_var_equals CR_CENTRE_BRANCHES 1]} {
+  source $::env(CR_FLOW_DIR)/lib/clock_branches.tcl
+  cr_centre_branch_buffers clk_regs 3 20 {0 _f}
+}
+
 # With CR_RAISE_GATE_CLOCKS = 1, clock every clock gate from one level
 # above its leaf (a trial; off in the flow).
 if {[env_var_equals CR_RAISE_GATE_CLOCKS 1]} {
