@@ -116,7 +116,12 @@ First review
        the top's trees balanced to the slices' registers by
        ``flow/cr_top/clock_balance.tcl``, the hops meet hold at FF by 5.3 ps
        or more and setup at SS by 73.2 ps or more, and the port registers
-       lie within 41.4 ps (SS) and 34.9 ps (FF)
+       lie within 41.4 ps (SS) and 34.9 ps (FF); ``release-3`` reproduced
+       these figures from a clean checkout. The plan's aim of under 30 ps
+       between the stage-2 registers and the slice registers that they
+       launch into is missed: flat timing now judges each launch and
+       capture pair, and in release-3 they differ by 12.4 to 97.5 ps at
+       SS and 26.1 to 87.4 ps at FF (README, Open items)
    * - DR-12
      - Strided interleave cut intake to 1/P of the stream.
      - serious

@@ -251,18 +251,18 @@ budget.
    * - ``act_*`` registers of ``cr_top``, mean (range)
      - 535.9 (528.4 to 548.7)
      - 284.8 (279.3 to 295.4)
-     - ``top-balance-1``, ``make check-timing``
+     - ``release-3``, ``make check-timing``
    * - ``col_*`` registers of ``u_slice0`` to ``u_slice3``, mean of each
      - 565.7, 569.1, 592.9, 594.6
      - 323.3, 325.4, 341.4, 342.2
-     - ``top-balance-1``, ``make check-timing``
+     - ``release-3``, ``make check-timing``
    * - ``act_*`` and ``col_*`` registers together, mean (spread about it)
      - 562.9 (41.4)
      - 314.0 (34.9)
-     - ``top-balance-1``, ``make check-timing``
+     - ``release-3``, ``make check-timing``
 
 The spread of the port registers about their mean may be at most 45.5 ps on
-``clk`` (5% of the period) and 250 ps on ``ring_clk``. In top-balance-1 the
+``clk`` (5% of the period) and 250 ps on ``ring_clk``. In release-3 the
 spread is 41.4 ps at SS and 34.9 ps at FF, within the limit. The slices
 still arrive after the top's registers, the east pair (``u_slice2``,
 ``u_slice3``) about 25 ps after the west pair: the top's tree was balanced
@@ -271,10 +271,51 @@ the slices (README, Open items). Sign-off's clocks check holds each
 level's own port registers to the limit, and both pass (the top's within
 19.1 ps at SS). Flat timing was not run at TT.
 Over all 6,116 flops of the top, the ``clk`` insertion at SS is 581.4 ps on
-average (555.8 to 637.7 ps) with 81.9 ps of skew (top-balance-1), and over
-the slice's 1,799 flops 371.1 ps (315.7 to 408.0 ps) with 92.3 ps of skew
-(release-2; ``scripts/measure_targets.tcl``). Sign-off limits the slew at
-every clock pin to 60 ps at TT, and both levels meet it.
+average (555.8 to 637.7 ps) with 81.9 ps of skew, and over the slice's
+1,799 flops 371.1 ps (315.7 to 408.0 ps) with 92.3 ps of skew (release-3;
+``scripts/measure_targets.tcl``). Sign-off limits the slew at every clock
+pin to 60 ps at TT, and both levels meet it.
+
+The plan holds the stage-2 registers under each slice and the slice
+registers that they launch into within 30 ps of each other, so that the
+broadcast hop keeps its hold margin at FF whatever the tile's own skew.
+Flat timing measures each launch and capture pair of the hop; this release
+misses that figure (README, Open items). A tile that clocks the slices'
+``bc_*`` drivers itself must count the slice's own spread of 62 ps at its
+capture registers into its budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Hop into
+     - Stage-2 registers, SS (ps)
+     - Slice capture registers, SS (ps)
+     - Pairs' skew, SS / FF (ps)
+   * - ``u_slice0``
+     - 532.9 to 550.8
+     - 561.2 to 619.3
+     - 12.4 to 80.9 / 26.1 to 77.6
+   * - ``u_slice1``
+     - 539.0 to 548.4
+     - 564.6 to 622.7
+     - 19.0 to 81.8 / 29.5 to 79.8
+   * - ``u_slice2``
+     - 542.9 to 568.2
+     - 588.3 to 646.4
+     - 29.8 to 97.5 / 36.9 to 87.4
+   * - ``u_slice3``
+     - 551.9 to 562.6
+     - 590.1 to 648.2
+     - 27.5 to 95.1 / 34.6 to 87.4
+
+All figures of this table are from ``make check-timing`` at the commit of
+this document on release-3's sign-off netlists and parasitics, in func
+mode; mbist reads the same, and shift, which traces fewer pairs, the same
+ranges. ``ring_clk`` reaches the top's 133
+registers at 495.2 to 503.4 ps at SS and each slice's 101 registers at a
+mean of 569.7 to 576.2 ps (548.7 to 644.4 ps), well inside the 250 ps that
+the ring's port budgets allow a port register.
 
 Resets and modes
 ----------------
@@ -478,10 +519,10 @@ budgets`_). The stream and column ports keep their functional budgets in
 shift mode. The scan shift simulation (``scripts/scan_shift_sim.sh``, which
 ``make signoff`` runs on the final databases) shifts a pattern through every
 chain of a routed netlist in Icarus and compares it at ``scan_out``. It
-passed on the top's 24 chains and the slice's 12 in ``release-2`` and
-``top-balance-1``. ``make check-scan-flat`` shifts all 72 chains of the flat
-netlist through the top's scan ports (13,845 flops, passed in
-``top-balance-1``).
+passed on the top's 24 chains and the slice's 12 in ``release-2``,
+``top-balance-1`` and ``release-3``. ``make check-scan-flat`` shifts all 72
+chains of the flat netlist through the top's scan ports (13,845 flops,
+passed in ``top-balance-1`` and ``release-3``).
 
 Hand-off views
 --------------
@@ -519,7 +560,7 @@ Each input pin of both levels' Liberty views carries the kit's 320 ps
 limit on a cell input, which ``write_timing_model`` drops; keep the slew
 at every pin under it. With that limit in the slice's flow views, the top's
 repair buffers its nets to the slices: the largest slew at a slice pin is
-261 ps at SS (``scan_en``, top-balance-1,
+261 ps at SS (``scan_en``, top-balance-1 and release-3,
 ``build/handoff_work/cr_top/slice_slews_SS.txt``), where release-2's top,
 built on views without it, gave ``scan_in[11]`` 1,261 ps.
 
@@ -527,8 +568,8 @@ built on views without it, gave ``scan_in[11]`` 1,261 ps.
 match their final DEF (names, layers, sides and order). The top timed with
 the slice's Liberty is compared with flat timing on the broadcast hops into
 each slice, where the view may show at most 1.0 ps more slack than flat
-timing. In top-balance-1 all 16 hop checks pass, with the view 2.9 to 11.4
-ps pessimistic (after release-2, setup at FF into ``u_slice1`` had read 1.3
+timing. In top-balance-1 and release-3 all 16 hop checks pass, with the
+view 2.9 to 11.4 ps pessimistic (after release-2, setup at FF into ``u_slice1`` had read 1.3
 ps optimistic). The report is ``build/handoff/cr_top_model_timing.txt``.
 The worst slacks of the two differ more where the port budgets count: flat
 timing counts the slices' registers into their mean clock arrival and the
@@ -537,10 +578,9 @@ model cannot.
 Sign-off status
 ---------------
 
-Both levels are signed off. ``cr_slice`` comes from the release run
-``release-2``, a clean ``make signoff`` at 1d82280 with its post-route ECO,
-and ``cr_top`` from ``top-balance-1``, rebuilt from synthesis on that slice
-database with its post-route ECO. ``runs/README.rst`` records each run.
+Both levels are signed off, from the release run ``release-3``: a clean
+``make signoff`` at ff356e1 that rebuilt both levels from the RTL with
+their post-route ECOs. ``runs/README.rst`` records each run.
 
 .. list-table::
    :header-rows: 1
@@ -551,12 +591,12 @@ database with its post-route ECO. ``runs/README.rst`` records each run.
      - Checks passed
      - Open
    * - ``cr_slice``
-     - ``release-2``, and again in ``top-balance-1``
-     - SIGNOFF PASS, and PASS with ``--release`` (both runs)
+     - ``release-3``
+     - SIGNOFF PASS, and PASS with ``--release``
      - 29
      - none
    * - ``cr_top``
-     - ``top-balance-1``
+     - ``release-3``
      - SIGNOFF PASS, and PASS with ``--release``
      - 30
      - none
@@ -591,7 +631,10 @@ sign-off run sees whole.
      - as in func
      - not judged (limit 500)
 
-All figures in this table are from ``top-balance-1``; every run passes.
+All figures in this table are from ``release-3``. Setup, hold, the hops and
+the port registers pass in every run; since the commit of this document,
+each run also judges the hop's clock skew (above), and every run fails on
+it.
 
 The following were not run or not checked:
 
