@@ -16,7 +16,7 @@ scan.
 
 Release 1.1 is the commit that carries this README. Its layouts and figures
 come from the release run `release-3`: `make signoff` from a new clone at
-`ff356e1` with `build/` empty, both levels rebuilt from the RTL to GDS with
+`ff356e1` with `build/` empty (5 h 58 min), both levels rebuilt from the RTL to GDS with
 their post-route ECOs, signed off, and the project's checks run
 (`runs/README.rst`, `runs/logs/release-3.txt`). The commits after
 `ff356e1` change no stage that the run made: they add a judged figure to
@@ -40,12 +40,10 @@ shared procedure moved without a change of behaviour, and records.
   the slice registers that they launch into: 12.4 to 97.5 ps at SS and
   26.1 to 87.4 ps at FF (see Open items), so `make check-timing` fails.
 - The project's checks on these layouts: the four-state reset, the scan
-  shift of each level, the top's targets and `make handoff-check` pass in
-  release-3; the gate-level MBIST of all 40 macros and the scan shift of
-  all 72 chains of the flat routed netlist passed in top-balance-1 on the
-  same netlists (byte for byte), and were still running in release-3 when
-  this was written; the slice's utilization target fails (58.70% against
-  56%, after three attempts).
+  shift of each level and of all 72 chains of the flat routed netlist,
+  the gate-level MBIST of all 40 macros, the top's targets and
+  `make handoff-check` pass; the slice's utilization target fails (58.70%
+  against 56%, after three attempts).
 - `make signoff` therefore ends with make's error status: on the slice's
   utilization in release-3, and with this commit's flat timing on the hop
   skew too; every sign-off run in it passes.
