@@ -16,11 +16,14 @@ scan.
 
 Release 1.1 is the commit that carries this README. Its layouts and figures
 come from the release run `release-3`: `make signoff` from a new clone at
-`ff356e1` with `build/` empty (5 h 58 min), both levels rebuilt from the RTL to GDS with
-their post-route ECOs, signed off, and the project's checks run
+`ff356e1` with `build/` empty (5 h 58 min), both levels rebuilt from the
+RTL to GDS with their post-route ECOs, signed off, and the project's
+checks run
 (`runs/README.rst`, `runs/logs/release-3.txt`). The commits after
-`ff356e1` change no stage that the run made: they add a judged figure to
-flat timing (the broadcast hop's clock skew) and a what-if option to it,
+`ff356e1` change the result of no flow stage (the flow files that they
+touch behave as before with the new switches off, which was not rerun
+end to end): they add a judged figure to flat timing (the broadcast
+hop's clock skew) and a what-if option to it,
 a probe of the slice's clock arrival, two switches of the slice's clock
 tree that are off in the flow (runs `trial-gates-1`, `trial-tree-1`), a
 shared procedure moved without a change of behaviour, and records.
