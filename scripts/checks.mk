@@ -75,10 +75,10 @@ check-timing-placed:
 
 # measure the layouts against their targets
 check-targets-slice:
-	cd $(CHECKS_ROOT) && openroad -exit -no_init -no_splash -threads 4 -db $(CHECKS_SLICE_DB) scripts/measure_targets.tcl
+	cd $(CHECKS_ROOT) && MEASURE_SPEF=$(wildcard $(CHECKS_SLICE_DB:.odb=.spef)) openroad -exit -no_init -no_splash -threads 4 -db $(CHECKS_SLICE_DB) scripts/measure_targets.tcl
 
 check-targets-top:
-	cd $(CHECKS_ROOT) && openroad -exit -no_init -no_splash -threads 4 -db $(CHECKS_TOP_DB) scripts/measure_targets.tcl
+	cd $(CHECKS_ROOT) && MEASURE_SPEF=$(wildcard $(CHECKS_TOP_DB:.odb=.spef)) openroad -exit -no_init -no_splash -threads 4 -db $(CHECKS_TOP_DB) scripts/measure_targets.tcl
 
 # make every check fail on its bad input
 checks-selftest:

@@ -212,8 +212,8 @@ if {$routed == 0} {
 }
 
 # Time a database with a clock tree at the slow corner in func mode, with
-# wire parasitics estimated from placement. MEASURE_SLICE_LIB names the
-# slice's Liberty view for cr_top.
+# the parasitics of MEASURE_SPEF or, without it, wires estimated from
+# placement. MEASURE_SLICE_LIB names the slice's Liberty view for cr_top.
 set tree_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]]
 if {$tree_cells == 0} {
   row "clock tree" "no clock tree, not measured" "-" "-"
@@ -250,10 +250,23 @@ if {$tree_cells == 0} {
     stop "no constraints $sdc_file"
   }
   source $platform/setRC.tcl
-  estimate_parasitics -placement
   set clock_tree_built 1
   read_sdc $sdc_file
+
+  # Propagate the clocks before any estimate: the clock nets of ideal
+  # clocks get no estimated wires.
   set_propagated_clock [all_clocks]
+  if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
+    if {![file readable $::env(MEASURE_SPEF)]} {
+      stop "no parasitics $::env(MEASURE_SPEF)"
+    }
+    read_spef $::env(MEASURE_SPEF)
+    row "clock wires" "SPEF [file tail $::env(MEASURE_SPEF)]" "-" "-"
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    row "clock wires" "placement estimate, clock nets on M5" "-" "-"
+  }
 
   # Average the early and late arrival of the rising edge at each flop.
   # Clock gates and macros are left out, as they are no sinks of the tree.

@@ -1,9 +1,9 @@
 # Clock arrival at a slice's broadcast capture registers (the registers
 # that the bc_* inputs reach), and at all its clk flip-flops, at SS.
 #
-# usage: CAPTURE_DB=ODB CAPTURE_SDC=SDC [CAPTURE_SPEF=SPEF | CAPTURE_GUIDES=GUIDE]
+# usage: CAPTURE_DB=ODB CAPTURE_SDC=SDC [CAPTURE_SPEF=SPEF | CAPTURE_GLOBAL_ROUTE=1]
 #        openroad -exit -no_init -no_splash scripts/slice_capture_clocks.tcl
-# Without a SPEF or guides the wires are estimated from placement, clock
+# Without a SPEF or a global route the wires are estimated from placement, clock
 # wires on M5 as in the flow (flow/cr_slice/pre_cts.tcl). Reports only;
 # the limits are judged by flat timing (scripts/flat_timing.tcl).
 
@@ -31,18 +31,24 @@ read_db $::env(CAPTURE_DB)
 read_sdc $::env(CAPTURE_SDC)
 source $flow_home/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# Propagate the clocks first: clock nets of ideal clocks get no estimated wires.
+set_propagated_clock [all_clocks]
 if {[info exists ::env(CAPTURE_SPEF)]} {
   read_spef $::env(CAPTURE_SPEF)
   set wires "SPEF $::env(CAPTURE_SPEF)"
-} elseif {[info exists ::env(CAPTURE_GUIDES)]} {
-  read_guides $::env(CAPTURE_GUIDES)
+} elseif {[info exists ::env(CAPTURE_GLOBAL_ROUTE)] && $::env(CAPTURE_GLOBAL_ROUTE) eq "1"} {
+  # Route again with the flow's layers: the saved guides give no parasitics.
+  set_global_routing_layer_adjustment M2-M6 0.25
+  set_routing_layers -clock M4-M6
+  set_routing_layers -signal M2-M6
+  global_route -allow_congestion
   estimate_parasitics -global_routing
-  set wires "global route guides"
+  set wires "global route"
 } else {
   estimate_parasitics -placement
   set wires "placement estimate"
 }
-set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
