@@ -19,9 +19,10 @@ SLICE_FLOW = $(MAKE) -C $(FLOW_HOME) \
 
 # hook scripts that ORFS does not track
 SLICE_HOOKS := $(SLICE_CONFIG) \
-	$(filter-out %/eco.tcl %/eco_route.tcl %/eco_report.tcl,$(wildcard $(PROJECT_DIR)/flow/lib/*.tcl)) \
+	$(filter-out %/eco.tcl %/eco_route.tcl %/eco_report.tcl %/macro_clocks.tcl $(PROJECT_DIR)/flow/lib/clock_%.tcl,$(wildcard $(PROJECT_DIR)/flow/lib/*.tcl)) \
 	$(PROJECT_DIR)/flow/scan/scan_insert.tcl \
 	$(PROJECT_DIR)/flow/cr_slice/floorplan.tcl \
+	$(PROJECT_DIR)/flow/cr_slice/place_guides.tcl \
 	$(PROJECT_DIR)/flow/cr_slice/pins.tcl \
 	$(PROJECT_DIR)/flow/cr_slice/pdn.tcl
 SLICE_STAMP := $(SLICE_WORK)/objects/hooks.stamp
@@ -48,7 +49,7 @@ slice-place: $(SLICE_STAMP)
 	$(SLICE_FLOW) place
 
 # redo the clock tree when its hooks change
-SLICE_CTS_HOOKS := $(PROJECT_DIR)/flow/scan/scan_leaf_order.tcl $(PROJECT_DIR)/flow/lib/clock_leaves.tcl $(PROJECT_DIR)/flow/lib/clock_gates.tcl $(PROJECT_DIR)/flow/lib/clock_branches.tcl $(PROJECT_DIR)/flow/lib/macro_clocks.tcl $(PROJECT_DIR)/flow/cr_slice/pre_cts.tcl $(PROJECT_DIR)/flow/cr_slice/post_cts.tcl
+SLICE_CTS_HOOKS := $(SLICE_CONFIG) $(PROJECT_DIR)/flow/scan/scan_leaf_order.tcl $(PROJECT_DIR)/flow/lib/clock_tree.tcl $(PROJECT_DIR)/flow/lib/clock_leaves.tcl $(PROJECT_DIR)/flow/lib/clock_branches.tcl $(PROJECT_DIR)/flow/lib/macro_clocks.tcl $(PROJECT_DIR)/flow/cr_slice/pre_cts.tcl $(PROJECT_DIR)/flow/cr_slice/post_cts.tcl
 SLICE_CTS_STAMP := $(SLICE_WORK)/objects/cts_hooks.stamp
 
 $(SLICE_CTS_STAMP): $(SLICE_CTS_HOOKS) $(SLICE_STAMP)

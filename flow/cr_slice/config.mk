@@ -65,6 +65,8 @@ export MACRO_ROWS_HALO_Y = 1
 
 # placement
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cr_slice/place_guides.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/cr_slice/place_guides.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan/scan_insert.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan/scan_insert.tcl
 export CR_SCAN_CHAINS = 12
@@ -75,10 +77,11 @@ export CR_SCAN_FIRST_PORT = 0
 # clock tree and repair
 export PRE_CTS_TCL = $(FLOW_DIR)/cr_slice/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -clk_nets ring_clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cr_slice/post_cts.tcl
-# 1 orders the scan chains by clock leaf after the tree (a trial; off in the flow)
-export CR_SCAN_LEAF_ORDER ?= 0
+# order the scan chains by clock leaf after the tree
+export CR_SCAN_LEAF_ORDER ?= 1
 export HOLD_SLACK_MARGIN = 10
 
 # Repair with margins, since routing cost the first routed slice 31 ps of
