@@ -42,10 +42,14 @@ set ring [at_mean_arrival ring_clk]
 # south edge, the column buffers just above the north edge, and the next
 # slice or ring register in cr_top.
 #
-#   bc_*, rst_n in          max 200, min 0 on clk
+#   bc_*, rst_n in          max 200 on clk, min 40 (bc_*) and 0 (rst_n)
 #     top: under-slice register 68 + buffer and wire 50 + skew 45 = 163
 #     slice: 909 - 27 - 200 = 682 through the lane and hit logic that sits
 #     beside the input register
+#     min: the top clocks each stage-2 register 10 to 40 ps after the slice
+#     registers that it launches into, and its clock to output is 38 at FF
+#     (40 x 0.95 for SDFHx1): 10 + 38, less 5 for half the port registers'
+#     spread and 3 kept, so the hop's hold is closed in the top's stage-2 rows
 #   col_* out               max 420, min 0 on clk
 #     top: wire and strip buffer 55 + skew 45 + top output delay 320 = 420
 #     slice: 909 - 27 - 420 = 462 from the column output register
@@ -61,12 +65,12 @@ set ring [at_mean_arrival ring_clk]
 # Times are for SS with the 5% late derate: 68 = 65 x 1.05 for the clock to
 # output of DFFHQNx1, 45 for a BUFx2 into 4 fF. The skew term of 45 is 5% of
 # 909, the spread that sign-off allows for registers on port paths. Every
-# -min is 0, so the slice closes hold at FF on its own, and the top keeps
-# its launching registers no earlier than the slice's mean arrival.
+# other -min is 0, so the slice closes those holds at FF on its own.
 
 # broadcast and reset inputs
 set_input_delay {*}$main -max 200 [get_ports {bc_* rst_n}]
-set_input_delay {*}$main -min 0 [get_ports {bc_* rst_n}]
+set_input_delay {*}$main -min 40 [get_ports bc_*]
+set_input_delay {*}$main -min 0 [get_ports rst_n]
 
 # column outputs
 set_output_delay {*}$main -max 420 [get_ports col_*]

@@ -40,7 +40,8 @@ set ring [at_mean_arrival ring_clk]
 
 # broadcast and reset inputs
 set_input_delay {*}$main -max 200 [get_ports {bc_* rst_n}]
-set_input_delay {*}$main -min 0 [get_ports {bc_* rst_n}]
+set_input_delay {*}$main -min 40 [get_ports bc_*]
+set_input_delay {*}$main -min 0 [get_ports rst_n]
 
 # column outputs
 set_output_delay {*}$main -max 420 [get_ports col_*]

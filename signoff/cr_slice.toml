@@ -66,9 +66,10 @@ name = "shift"
 sdc = ["constraints/cr_slice.shift.sdc"]
 
 # Port budgets, one set for all four placements (doc/implementation.rst)
+# the hop's hold is closed in the top's stage-2 rows (constraints/cr_slice.func.sdc)
 [[timing.port]]
 name = "bc_*"
-input_ns = [0.0, 0.2]
+input_ns = [0.04, 0.2]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
