@@ -15,6 +15,7 @@ TOP_ECO_THREADS ?= 8
 # margins in ps and percent
 SLICE_ECO_SETUP_MARGIN ?= 10
 SLICE_ECO_HOLD_MARGIN ?= 10
+SLICE_ECO_SETUP_SEQUENCE ?= sizeup,swap
 ECO_SLEW_MARGIN ?= 15
 ECO_CAP_MARGIN ?= 15
 
@@ -58,7 +59,9 @@ eco_flow = $(MAKE) -C $(FLOW_HOME) \
 
 # $(1) design configuration, $(2) work folder, $(3) slow SPEF, $(4) fast SPEF,
 # $(5) setup margin, $(6) hold margin, $(7) threads, $(8) 1 to hold the port
-# nets and their cells out of repair
+# nets and their cells out of repair, $(9) 1 to balance the register tree
+# again on the routed parasitics, $(10) the setup repair's moves (empty for
+# all)
 #
 # The detailed route runs in sessions of its own from the globally routed
 # database. When one stops on DRT-1231 (a pin without an access point) or
@@ -69,7 +72,8 @@ define eco_stage
 	mkdir -p $(2)/results/eco $(2)/logs/eco
 	ECO_SOURCE=$(2)/results/6_final.odb ECO_SOURCE_SDC=$(2)/results/6_final.sdc \
 	ECO_SPEF_SLOW=$(3) ECO_SPEF_FAST=$(4) \
-	ECO_SETUP_MARGIN=$(5) ECO_HOLD_MARGIN=$(6) ECO_HOLD_PORT_NETS=$(8) \
+	ECO_SETUP_MARGIN=$(5) ECO_HOLD_MARGIN=$(6) ECO_HOLD_PORT_NETS=$(8) ECO_CLOCK_BALANCE=$(9) \
+	ECO_SETUP_SEQUENCE=$(10) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	$(call eco_flow,$(1),$(2),$(7)) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco
 	list=$(2)/results/eco/6_eco_route_list.txt; : > $$list; round=1; \
@@ -98,11 +102,11 @@ slice-eco: $(SLICE_ECO_WORK)/results/6_eco.odb
 
 top-eco: $(TOP_ECO_WORK)/results/6_eco.odb
 
-$(SLICE_ECO_WORK)/results/6_eco.odb: $(SLICE_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT)
-	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_slice/config.mk,$(SLICE_ECO_WORK),$(SLICE_ECO_SPEF_SLOW),$(SLICE_ECO_SPEF_FAST),$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN),$(SLICE_ECO_THREADS),0)
+$(SLICE_ECO_WORK)/results/6_eco.odb: $(SLICE_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(ECO_PROJECT_DIR)/flow/lib/clock_tree.tcl
+	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_slice/config.mk,$(SLICE_ECO_WORK),$(SLICE_ECO_SPEF_SLOW),$(SLICE_ECO_SPEF_FAST),$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN),$(SLICE_ECO_THREADS),0,1,$(SLICE_ECO_SETUP_SEQUENCE))
 
 $(TOP_ECO_WORK)/results/6_eco.odb: $(TOP_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT)
-	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_top/config.mk,$(TOP_ECO_WORK),$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_THREADS),1)
+	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_top/config.mk,$(TOP_ECO_WORK),$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_THREADS),1,0)
 
 # Time the source and the ECO result in one session a corner, with the
 # mode's constraints, as sign-off does.

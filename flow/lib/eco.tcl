@@ -119,9 +119,30 @@ foreach bterm [expr {$hold_ports ? [$block getBTerms] : {}}] {
 }
 eco_say "[llength $held_nets] port nets and [llength $held_insts] cells on them held"
 
+# With ECO_CLOCK_BALANCE set, size the register tree's drivers again on the
+# routed parasitics. The tree was balanced on placement estimates, and its
+# leaves came out 5.8 ps apart (standard deviation) at SS once routed
+# (trial-spine-1). The clock gates keep their cells: a wider gate moves its
+# enable pin off that net's routes, and repair then stops on RSZ-0074.
+if {[env_var_exists_and_non_empty ECO_CLOCK_BALANCE] && $::env(ECO_CLOCK_BALANCE)} {
+  source $::env(CR_FLOW_DIR)/lib/clock_tree.tcl
+  cr_find_register_tree
+  cr_balance_tree {trunk mid leaf mid leaf} [dict replace [cr_tree_candidates] gate {}] 0
+  eco_timing balanced
+}
+
+# ECO_SETUP_SEQUENCE limits the setup repair's moves. On the slice with its
+# own tree, buffer removal crashed (segmentation fault) and rebuffering
+# stopped on RSZ-0074, both while building buffered nets from the global
+# routes (trial-spine-1).
+set setup_options {}
+if {[env_var_exists_and_non_empty ECO_SETUP_SEQUENCE]} {
+  lappend setup_options -sequence $::env(ECO_SETUP_SEQUENCE)
+}
+
 # repair slew, then setup and hold with margins
 log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
+log_cmd repair_timing -setup -setup_margin $setup_margin {*}$setup_options -verbose
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 eco_timing repaired
 foreach net $held_nets {
