@@ -9,7 +9,8 @@
 # arrival (rise, latest) at the driver's input and output and the range at
 # its loads. Then the sinks by depth and by kind (flip-flop, clock gate's
 # registers, macro). Without a SPEF or a global route the wires are estimated from
-# placement, clock wires on M5 as in the flow. Reports only.
+# placement, clock wires on M5 as in the flow. TREE_BRANCH_DEPTH (1) picks
+# the level whose drivers group the sinks in the summary. Reports only.
 
 proc fail {message} {
   puts "clock_tree: FAIL  $message"
@@ -38,6 +39,10 @@ if {[info exists ::env(TREE_CLOCK_PORT)]} {
 set max_depth 99
 if {[info exists ::env(TREE_DEPTH)]} {
   set max_depth $::env(TREE_DEPTH)
+}
+set branch_depth 1
+if {[info exists ::env(TREE_BRANCH_DEPTH)]} {
+  set branch_depth $::env(TREE_BRANCH_DEPTH)
 }
 set lib_dir $flow_home/platforms/asap7/lib/NLDM
 set date [dict get {SS {211120 220122 211120 220123 211120} FF {211120 220122 211120 220123 211120} TT {201020 201020 201020 220123 201020}} $corner]
@@ -172,7 +177,7 @@ while {[llength $queue] > 0} {
       set output [lindex [lmap t [$inst getITerms] {expr {[$t isOutputSignal] ? $t : [continue]}}] 0]
       set next [$output getNet]
       if {$next ne "NULL"} {
-        lappend queue [list $next [expr {$depth + 1}] [$inst getName] [expr {$depth == 1 ? [$inst getName] : $branch}]]
+        lappend queue [list $next [expr {$depth + 1}] [$inst getName] [expr {$depth == $branch_depth ? [$inst getName] : $branch}]]
       }
       continue
     }
