@@ -94,26 +94,85 @@ horizontal tracks.
 Clocks
 ------
 
-``clk`` enters at the south centre of the top. Both trees are built from
-BUFx12 with clock wires estimated on M5 (19 ohm/um, against the platform's
-51), and the macros' clock pins are taken off the net before the tree and
-given buffers of their own after it (``flow/lib/macro_clocks.tcl``). In the
-slice, the eight staging macros hang on a branch of their own off the root
-of the register tree, one BUFx12 beside the root's driver and one beside
-each macro, so that they are clocked about one tree level ahead of the
-registers and load every branch of the tree alike. Hung lower in the tree,
-their wires slowed the branches that they joined and spread the port
-registers 54 ps about their mean (run ``clean-1``). A ring_clk leaf whose
-sinks lie more than 30 um from its driver gets a buffer at their centre.
+``clk`` enters at the south centre of the top and at (26.5, 0) um on each
+slice's south edge. The top's trees are built from BUFx12 by the tree
+builder, the slice's ``clk`` tree by the flow itself, and both estimate clock
+wires on M5 (19 ohm/um, against the platform's 51). The macros' clock pins
+are taken off the net before the tree and given buffers of their own after
+it (``flow/lib/macro_clocks.tcl``). ``ring_clk`` is a small tree from the
+west edge in both levels, and a ``ring_clk`` leaf whose sinks lie more than
+30 um from its driver gets a buffer at their centre.
 
-The slice's insertion is 371 ps on average at SS (316 to 408 ps over its
-registers, run ``slice-eco-2``), and its timing views carry it as the clock
-tree path of their clock pin. The top's tree builder reads it there and
-balances the top's registers to the slices' registers: it delays the root of
-the top's register tree, so that the top's registers arrive at about 650 ps
-and the slices' clock pins about 360 ps earlier (run ``top-route-3``). The
-port budgets count from each level's mean arrival, so they hold with this
-insertion. ``ring_clk`` is a small tree from the west edge.
+Slice clock tree
+~~~~~~~~~~~~~~~~
+
+``flow/lib/clock_tree.tcl`` builds the slice's ``clk`` tree in
+``flow/cr_slice/pre_cts.tcl``, before the tree builder, which then builds
+``ring_clk`` only (``CTS_ARGS`` names its net). Every register passes the
+same five stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Where
+   * - root
+     - 1 BUFx24 (LVT)
+     - beside the ``clk`` pin
+   * - spine
+     - 1 BUFx24 (LVT)
+     - in the macro row's channel at (67.6, 63.7) um
+   * - trunks
+     - 2 for the north band, 1 for the south band
+     - at the centre of their loads
+   * - mids, or the stage and drain clock gates
+     - 11 buffers and 3 gates, up to 8 loads each
+     - at the centre of their loads
+   * - leaves, or the 16 map clock gates
+     - 81 buffers and 16 gates, up to 20 registers each
+     - at the centre of their registers
+
+The registers are cut into leaves by halving their set along its wider side
+until each part holds at most 20, and the leaves into mids alike, so that a
+leaf's registers lie within 2.2 ps of one another on average once routed.
+A clock gate stands at the centre of its registers. Where those fit one leaf
+(each column's map gate, 13 registers) it drives them directly and takes a
+leaf buffer's place; otherwise (the stage gate with 208 registers, each drain
+gate with 80) it drives leaves of its own and takes a mid buffer's place, so
+that gated and free registers pass the same number of stages. The north and
+south bands, which the macro row separates, have trunks of their own, and
+the spine feeds all three over wires of 50 to 70 um. With the trunks hung
+straight on the root, the north trunks' 117 to 130 um of wire against the
+south trunk's 31 um left the south band 50 ps early at SS once routed (run
+``trial-bands-1``).
+
+The drivers are then sized level by level, from the trunks down and twice,
+each to the candidate cell (BUFx5 to BUFx24 in RVT and LVT, ICGx3 to ICGx8DC)
+that brings the mean arrival below it nearest the mean of all registers at
+SS and FF together. The post-route ECO repeats the sizing on the routed
+parasitics, with the gates left as they are. Routed, the tree gives
+241.7 ps mean insertion and 22.4 ps skew over the 1,799 ``clk`` flops at SS
+(``measure_targets.tcl`` on the SPEF, run ``trial-spine-1``), against
+320.0 ps and 94.6 ps for release-3's tree from the tree builder.
+
+The staging macros hang on a branch of their own off the root, one BUFx12
+beside the root and one beside each macro, so that their clocks come early
+and their input hold of 50 ps (55 ps derated) needs no buffers. The branch is
+a designed offset: the macros are clocked 6 to 25 ps before the registers'
+mean at FF (``scripts/macro_input_hold.tcl``, run ``trial-spine-1``), which the
+write paths into the macros pay from their setup margin, and their input
+hold is +8.6 ps or more at FF in func mode and +50.5 ps in mbist mode.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The slice's timing views carry its insertion as the clock tree path of their
+clock pin, and its slow and fast views' ``.insertion`` files give the mean.
+The top's tree builder reads it there and balances the top's registers to
+the slices' registers by delaying the root of the top's register tree. The
+port budgets count from each level's mean arrival, so they hold with any
+insertion. The top described here is release-3's.
 
 At the top, these are added after the tree builder, in
 ``flow/cr_top/post_cts.tcl`` and ``flow/cr_top/clock_balance.tcl``:
@@ -163,7 +222,7 @@ derived in ``constraints/cr_slice.func.sdc``.
      - Slice's part
    * - ``bc_*``, ``rst_n``
      - 200
-     - 0
+     - 40 (``bc_*``), 0 (``rst_n``)
      - stage-2 register 68, buffer and wire 50, skew 45
      - 682 through the lane logic beside the input register
    * - ``col_*``
@@ -188,8 +247,14 @@ derived in ``constraints/cr_slice.func.sdc``.
      - 4,973
 
 The skew term is 5% of the period, the spread that sign-off allows for
-registers on port paths. Every minimum is 0, so the slice closes hold at FF on
-its own and the top launches no earlier than the slice's mean arrival.
+registers on port paths. The top clocks each stage-2 register 10 to 40 ps
+after the slice registers that it launches into, so the broadcast data
+reaches a slice pin at least 10 + 38 ps after them (38 ps is the SDFHx1's
+clock to output at FF with the early derate). Less 5 ps for half the port
+registers' spread and 3 ps kept, that gives the minimum of 40 ps on
+``bc_*``, and the hop's hold is closed in the top's stage-2 rows. With a
+minimum of 0, release-3's slice carried 898 hold buffers on those inputs.
+Every other minimum is 0, so the slice closes those holds at FF on its own.
 
 Power grid
 ----------

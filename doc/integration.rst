@@ -281,8 +281,10 @@ registers that they launch into within 30 ps of each other, so that the
 broadcast hop keeps its hold margin at FF whatever the tile's own skew.
 Flat timing measures each launch and capture pair of the hop; this release
 misses that figure (README, Open items). A tile that clocks the slices'
-``bc_*`` drivers itself must count the slice's own spread of 62 ps at its
-capture registers into its budget.
+``bc_*`` drivers itself must launch no earlier than 10 ps after the slice's
+port registers: the slice's budget gives ``bc_*`` a minimum input delay of
+40 ps from its mean arrival, so the slice carries no hold buffers on those
+inputs and the hop's hold is closed in the stage-2 rows.
 
 .. list-table::
    :header-rows: 1

@@ -177,9 +177,11 @@ Each figure names its run.
   three attempts (`runs/README.rst`, trial-margin-1): the macros' clock
   branch, chains ordered by clock leaf (58.52%), and halved repair
   margins on top of that (58.00%, which failed sign-off on setup and port
-  skew). The outline is locked (at most 11,500 um2), and most of the
-  growth after placement is hold buffers at the staging macros' inputs,
-  whose model asks 50 ps of hold.
+  skew). The outline is locked (at most 11,500 um2). In release-3 the
+  growth after placement is hold buffers on the broadcast inputs (898) and
+  on scan hops between clock leaves (572), the clock tree with its dummy
+  loads, and slew repair at global route; no hold buffer drives a macro
+  (`runs/README.rst`, release-3 clocks and area).
 - Mutants: survivors at both levels are listed in the sign-off logs and
   argued in `doc/verification.rst`; the pop-credit bit of the sequencer
   (`cr_stage_seq.sv`) that can never decide a fetch is among them.
