@@ -22,7 +22,6 @@ SLICE_HOOKS := $(SLICE_CONFIG) \
 	$(filter-out %/eco.tcl %/eco_route.tcl %/eco_report.tcl %/macro_clocks.tcl $(PROJECT_DIR)/flow/lib/clock_%.tcl,$(wildcard $(PROJECT_DIR)/flow/lib/*.tcl)) \
 	$(PROJECT_DIR)/flow/scan/scan_insert.tcl \
 	$(PROJECT_DIR)/flow/cr_slice/floorplan.tcl \
-	$(PROJECT_DIR)/flow/cr_slice/place_guides.tcl \
 	$(PROJECT_DIR)/flow/cr_slice/pins.tcl \
 	$(PROJECT_DIR)/flow/cr_slice/pdn.tcl
 SLICE_STAMP := $(SLICE_WORK)/objects/hooks.stamp

@@ -65,8 +65,6 @@ export MACRO_ROWS_HALO_Y = 1
 
 # placement
 export PLACE_DENSITY = 0.62
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cr_slice/place_guides.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/cr_slice/place_guides.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan/scan_insert.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan/scan_insert.tcl
 export CR_SCAN_CHAINS = 12
