@@ -5,11 +5,21 @@
 source $::env(CR_FLOW_DIR)/lib/clock_branches.tcl
 
 # mean late arrival (ps) at the clock pins of the flip-flops of a clock,
-# leaving out the hardened blocks and macros
+# leaving out the hardened blocks, the macros and the slices' stage
+# registers of slice_clocks.tcl
 proc cr_flop_arrival {clock} {
   set arrivals {}
+  set stage [dict create]
+  if {[info exists ::cr_stage_pins]} {
+    foreach iterm [concat {*}[dict values $::cr_stage_pins]] {
+      dict set stage [[$iterm getInst] getName] 1
+    }
+  }
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {![regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {[dict exists $stage [[sta::sta_to_db_inst [$pin instance]] getName]]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]

@@ -53,6 +53,7 @@ CR_SLICE_SLOW_LIB = $(CR_SLICE_VIEWS)/cr_slice_slow.lib
 CR_SLICE_FAST_LIB = $(CR_SLICE_VIEWS)/cr_slice_fast.lib
 # the slice's mean clock insertions at SS, which the top's trees are balanced to
 export CR_SLICE_INSERTION = $(CR_SLICE_VIEWS)/cr_slice_slow.insertion
+export CR_SLICE_VIEWS_DIR = $(CR_SLICE_VIEWS)
 
 # macros
 CR_RAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef

@@ -7,7 +7,8 @@
 # feeds, and each pin gets a buffer of its own beside it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach clock {clk ring_clk} {
+set slice_clocks [expr {[env_var_equals CR_SLICE_CLOCKS 1] ? {ring_clk} : {clk ring_clk}}]
+foreach clock $slice_clocks {
   # walk up from each pin and note the pins below each buffer
   set feeds [dict create]
   set upstream [dict create]
@@ -68,7 +69,7 @@ foreach clock {clk ring_clk} {
 }
 estimate_parasitics -placement
 foreach index {0 1 2 3} {
-  foreach clock {clk ring_clk} {
+  foreach clock $slice_clocks {
     set pin [[$block findInst u_slice$index] findITerm $clock]
     lassign [$pin getAvgXY] ok x y
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_R \
@@ -81,7 +82,7 @@ foreach index {0 1 2 3} {
 # Give each slice's clk branch a buffer half way from the pair's buffer to
 # the pin's buffer. Unsplit, each of the two 59 um branches routed with 1.3
 # and 2.6 kohm, and the slices' clk pins came 31 ps apart at SS (release-2).
-foreach index {0 1 2 3} {
+foreach index [expr {"clk" in $slice_clocks ? {0 1 2 3} : {}}] {
   # insert_buffer appends a number to the pin buffer's name
   set pin [[$block findInst u_slice$index] findITerm clk]
   set pin_buffer [[[$pin getNet] getFirstOutput] getInst]
@@ -96,14 +97,29 @@ foreach index {0 1 2 3} {
   puts "post_cts: clkbuf_slice${index}_clk_half half way from [[$driver getInst] getName]"
 }
 
+# With CR_SLICE_CLOCKS = 1, drive the slices' clk pins through one matched
+# tree from the port, with each slice's stage registers on the buffer
+# beside its pin, 25 ps after the slice's own registers (a trial).
+if {"clk" ni $slice_clocks} {
+  set views $::env(CR_SLICE_VIEWS_DIR)
+  set insertions [dict create \
+    slow [cr_view_insertion $views/cr_slice_slow.insertion clk] \
+    fast [cr_view_insertion $views/cr_slice_fast.insertion clk]]
+  cr_build_slice_clocks clk {u_slice0 u_slice1 u_slice2 u_slice3} $insertions 25 {
+    pin BUFx24_ASAP7_75t_L pair BUFx24_ASAP7_75t_L centre BUFx24_ASAP7_75t_L root BUFx24_ASAP7_75t_L
+    leaf BUFx12f_ASAP7_75t_L stage BUFx16f_ASAP7_75t_L delay BUFx12_ASAP7_75t_R step 25
+  }
+}
+
 # Put the register tree's branch buffers at the centre of their loads.
 source $::env(CR_FLOW_DIR)/cr_top/clock_balance.tcl
-cr_centre_branch_buffers clk_regs 3 20
+set register_tree [expr {"clk" in $slice_clocks ? "clk_regs" : "clk"}]
+cr_centre_branch_buffers $register_tree 3 20
 
 # Hang each line-buffer macro on a buffer of its own, fed from the net above
 # the nearest register leaf. Hung on a leaf itself, a macro's clock pin 40 to
 # 50 um away slowed that leaf's edges to 81 ps at TT (top-route-5).
-cr_buffer_macro_clocks clkbuf_leaf_*_clk_regs 1 BUFx12_ASAP7_75t_R
+cr_buffer_macro_clocks clkbuf_leaf_*_$register_tree 1 BUFx12_ASAP7_75t_R *ring_clk
 
 # split the ring_clk leaves that span the block
 source $::env(CR_FLOW_DIR)/lib/clock_leaves.tcl

@@ -23,3 +23,10 @@ set_wire_rc -clock -layer M5
 # insertion that their views give.
 source $::env(CR_FLOW_DIR)/lib/macro_clocks.tcl
 cr_detach_macro_clocks fakeram7_256x34 clk
+
+# With CR_SLICE_CLOCKS = 1, leave the slices' clk pins and their stage
+# registers to the matched tree of post_cts.tcl (a trial).
+if {[env_var_equals CR_SLICE_CLOCKS 1]} {
+  source $::env(CR_FLOW_DIR)/cr_top/slice_clocks.tcl
+  cr_detach_slice_clocks clk {u_slice0 u_slice1 u_slice2 u_slice3}
+}

@@ -20,14 +20,15 @@ proc cr_detach_macro_clocks {masters pin_name} {
 # edge, fed from the net that lies levels_up above the nearest register leaf.
 # A macro hung on a leaf itself slows that leaf's edges, since its clock pin
 # lies 20 to 50 um from the leaf's registers.
-proc cr_buffer_macro_clocks {leaf_buffer_pattern levels_up buffer_cell} {
+proc cr_buffer_macro_clocks {leaf_buffer_pattern levels_up buffer_cell {exclude_pattern ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
   # find the register leaves and their drivers' input nets
   set leaves {}
   foreach inst [$block getInsts] {
-    if {![string match $leaf_buffer_pattern [$inst getName]]} {
+    if {![string match $leaf_buffer_pattern [$inst getName]]
+        || ($exclude_pattern ne "" && [string match $exclude_pattern [$inst getName]])} {
       continue
     }
     lassign [[$inst findITerm Y] getAvgXY] ok x y
