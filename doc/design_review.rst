@@ -173,3 +173,59 @@ Second review
      - ``ring_in_ready`` is 1 only while every ring node and both ends of its
        crossings are out of reset.
      - ``reset_ring``, ``reset_cross``
+
+Clock structure review
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - Hold buffers alone cannot bring the slice back to its utilization
+       target: 1,400 of them are about 100 um2, under 1 point of the 2.6
+       points of growth after placement.
+     - serious
+     - The growth is broken down by cell class before it is attacked, and
+       each class is recovered at its cause (broadcast minimum, tree, chain
+       order).
+     - ``release-3 clocks and area`` and ``trial-spine-2`` (runs/README.rst)
+   * - DR-15
+     - Capture registers balanced with the column registers 45 ps later
+       meet every slice figure, yet the top's ``act_*`` registers and the
+       column registers then differ by 47 to 75 ps.
+     - serious
+     - The slice's tree balances all its registers at SS and FF together,
+       and the top's final balance is judged on ``act_*`` against both
+       groups.
+     - ``trial-spine-1`` (capture registers 25.2 ps apart at SS); flat timing
+       not yet run on the new slice
+   * - DR-16
+     - The hop's launch and capture clocks share no path, so 5% OCV adds
+       about 20 ps to every ``bc_*`` hold check.
+     - serious
+     - Each slice's stage-2 registers hang on the last buffer of that
+       slice's branch, 10 to 40 ps after its registers; the slice's
+       ``bc_*`` minimum of 40 ps moves the hop's hold buffers to the top.
+     - ``top-slices-1`` (tree stage only); flat hold at FF not yet run
+   * - DR-17
+     - A macro clock pin late in the window would need 45 ps more data
+       delay on its inputs.
+     - minor
+     - The macros keep their early branch, with the offset stated.
+     - ``trial-spine-1`` (``scripts/macro_input_hold.tcl``: 6 to 25 ps early
+       at FF, input hold +8.6 ps or more); no hold buffer drives a macro in
+       release-3
+   * - DR-18
+     - Slice views that carry the 5% derates while the top derates the
+       slice instances too count the derate twice.
+     - minor
+     - The derate is counted once on the slice's arcs, and the integration
+       notes say how.
+     - not yet run: the flow's views carry no derates, and the hand-off
+       views do
