@@ -148,7 +148,7 @@ south trunk's 31 um left the south band 50 ps early at SS once routed (run
 ``trial-bands-1``).
 
 The drivers are then sized level by level, from the trunks down and twice,
-each to the candidate cell (BUFx5 to BUFx24 in RVT and LVT, ICGx3 to ICGx8DC)
+each to the candidate cell (BUFx5 to BUFx24 in RVT and LVT, ICGx3 to ICGx5)
 that brings the mean arrival below it nearest the mean of all registers at
 SS and FF together. The post-route ECO repeats the sizing on the routed
 parasitics, with the gates left as they are. Routed, the tree gives

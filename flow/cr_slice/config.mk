@@ -83,11 +83,13 @@ export CR_SCAN_LEAF_ORDER ?= 1
 export HOLD_SLACK_MARGIN = 10
 
 # Repair with margins, since routing cost the first routed slice 31 ps of
-# setup and left slews up to 395 ps against the 320 ps limit at SS. At 30 ps
-# and 15% it still lost 35 ps of setup and left a 120 um BUFx2 net at
-# 0.36 ns (slice-route-3).
+# setup and left slews up to 395 ps against the 320 ps limit at SS
+# (slice-route-3). The slew margin was 35% until the post-route ECO came to
+# repair slew on the routed parasitics: at 35% global route's repair put 218
+# buffers (39 um2) on the lane selects, at 15% it put 36, and the routed
+# slice then had no slew or capacitance miss (trial-margin-2).
 export SETUP_SLACK_MARGIN = 40
-export SLEW_MARGIN = 35
+export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 
 # run

@@ -14,7 +14,7 @@ source $::env(CR_FLOW_DIR)/lib/clock_tree.tcl
 cr_build_register_tree clk {20 8} {north 2 south 1} {
   leaf BUFx12f_ASAP7_75t_L mid BUFx12f_ASAP7_75t_L trunk BUFx24_ASAP7_75t_L
   spine BUFx24_ASAP7_75t_L root BUFx24_ASAP7_75t_L
-  leaf_gate ICGx4_ASAP7_75t_L mid_gate ICGx8DC_ASAP7_75t_L
+  leaf_gate ICGx4_ASAP7_75t_L mid_gate ICGx5_ASAP7_75t_L
 }
 
 # Balance the tree by sizing its drivers, twice from the trunks down, at

@@ -354,14 +354,17 @@ proc cr_balance_tree {levels candidates {estimate 1}} {
   }
 }
 
-# Candidate cells of the balance, from strong to weak.
+# Candidate cells of the balance, from strong to weak. ICGx8DC is left out:
+# the routed pin access of one left two V1 cuts closer than V1.S.2 allows
+# inside it, which sign-off's deck found and the router did not
+# (trial-spine-2).
 proc cr_tree_candidates {} {
   return {
     buffer {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L
       BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx10_ASAP7_75t_R
       BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R}
-    gate {ICGx8DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L
-      ICGx8DC_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx3_ASAP7_75t_R}
+    gate {ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L
+      ICGx5_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx3_ASAP7_75t_R}
   }
 }
 
