@@ -12,9 +12,42 @@ scan.
 
 ![cr_top placed and routed, with its four slices above and the two line-buffer macro groups below (M6 and above left out; run release-3)](runs/img/cr_top_final.png)
 
+## Toward release 1.2
+
+This commit is not a release. Release 1.1 (below) is commit `c6f8593`, and
+its layouts and figures are those of the release run `release-3`. Since
+then the slice's flow has changed, and `make signoff` has not been run with
+it end to end, so the slice and the top that `make` builds now differ from
+release 1.1's. What changed and what the trials reached (`runs/README.rst`):
+
+- **The slice's `clk` tree** is the flow's own (`flow/lib/clock_tree.tcl`):
+  a root beside the pin, a spine in the macro row's channel, band trunks,
+  mids and leaves of at most 20 registers, the clock gates at the centre of
+  their registers in a leaf's or a mid's place, and the drivers sized level
+  by level so that each group comes to the mean at SS and FF together, then
+  again in the ECO on the routed parasitics. Routed, it reads 249.4 ps mean
+  insertion and 32.4 ps skew against release-3's 320.0 and 94.6 ps
+  (`measure_targets.tcl` on the SPEF, `trial-spine-2-eco`).
+- **The slice's budget** gives `bc_*` a minimum input delay of 40 ps: the
+  top is to clock its stage-2 registers 10 to 40 ps after the slice's
+  registers and close the hop's hold in its stage-2 rows. The scan chains
+  are ordered by clock leaf, and global route repairs slew with a margin of
+  15% instead of 35%.
+- **Slice area**: 57.50% after the ECO in `trial-spine-2-eco` and 57.18% at
+  6_final in `trial-margin-2`, against 58.70% in release-3 and the target
+  of at most 57%.
+- **Slice sign-off** of `trial-spine-2-eco`: 27 checks pass (setup +5.9 ps
+  at SS, hold +8.0 ps, clocks, electrical); drc fails on one V1.S.2 marker
+  inside an ICGx8DC (no longer used) and record on the changed area.
+- **Not done yet**: the top's matched slice distribution with the stage-2
+  registers on each slice's branch (a trial switch, off: `top-slices-1`),
+  the top's final balance on routed parasitics, slice views with the top's
+  pin slews and the derate counted once, flat timing on the new slice, and
+  the port registers within 10 ps (32.2 ps at SS in `trial-spine-2-eco`).
+
 ## Release 1.1
 
-Release 1.1 is the commit that carries this README. Its layouts and figures
+Release 1.1 is commit `c6f8593`. Its layouts and figures
 come from the release run `release-3`: `make signoff` from a new clone at
 `ff356e1` with `build/` empty (5 h 58 min), both levels rebuilt from the
 RTL to GDS with their post-route ECOs, signed off, and the project's
