@@ -83,6 +83,15 @@ slice-image: slice-place
 		-rd lef_files=$(IMAGE_LEFS) \
 		-rd png_file=$(SLICE_WORK)/reports/3_place.png
 
+# picture of the final slice's clk tree, one colour a depth
+.PHONY: slice-clock-image
+slice-clock-image:
+	IMAGE_DB=$(SLICE_WORK)/results/$(SLICE_FINAL).odb IMAGE_TEXT=$(SLICE_WORK)/reports/clock_tree.txt \
+		openroad -exit -no_init -no_splash $(PROJECT_DIR)/scripts/clock_tree_image.tcl
+	klayout -zz -r $(PROJECT_DIR)/scripts/clock_tree_image.py \
+		-rd text_file=$(SLICE_WORK)/reports/clock_tree.txt \
+		-rd png_file=$(SLICE_WORK)/reports/clock_tree.png
+
 slice-clean:
 	$(SLICE_FLOW) clean_all
 
