@@ -107,7 +107,7 @@ if {"clk" ni $slice_clocks} {
     fast [cr_view_insertion $views/cr_slice_fast.insertion clk]]
   cr_build_slice_clocks clk {u_slice0 u_slice1 u_slice2 u_slice3} $insertions 25 {
     pin BUFx24_ASAP7_75t_L pair BUFx24_ASAP7_75t_L centre BUFx24_ASAP7_75t_L root BUFx24_ASAP7_75t_L
-    leaf BUFx12f_ASAP7_75t_L stage BUFx16f_ASAP7_75t_L delay BUFx12_ASAP7_75t_R step 25
+    leaf BUFx12f_ASAP7_75t_L stage BUFx16f_ASAP7_75t_L delay BUFx12_ASAP7_75t_L tolerance 15
   }
 }
 

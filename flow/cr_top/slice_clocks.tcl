@@ -135,19 +135,36 @@ proc cr_build_slice_clocks {clock slices insertions offset cells} {
   }
   global_connect
 
-  # lengthen each stage chain until its registers come offset ps after
-  # the slice's, then size the chain
+  # Lengthen each stage chain while its registers are early at every
+  # corner, and take the last buffer out again if it put them more than
+  # tolerance ps late at any corner.
   set_propagated_clock [all_clocks]
+  set tolerance [dict get $cells tolerance]
   foreach slice $slices {
     set sinks [lmap iterm [dict get $::cr_stage_pins $slice] {lindex [cr_pin_item $iterm] 0}]
-    for {set count 0} {1} {incr count} {
+    for {set count 0} {$count < 16} {incr count} {
       estimate_parasitics -placement
       set pin_means [cr_mean_arrival [list [get_pins $slice/$clock]]]
       set targets [dict map {corner pin} $pin_means {expr {$pin + [dict get $insertions $corner] + $offset}}]
       set means [cr_mean_arrival $sinks]
-      set short [tcl::mathfunc::min {*}[dict values [dict map {corner mean} $means {expr {[dict get $targets $corner] - $mean}}]]]
+      set errors [dict values [dict map {corner mean} $means {expr {$mean - [dict get $targets $corner]}}]]
       puts [format "slice_clocks: %s stage registers %s against %s" $slice [cr_format_means $means] [cr_format_means $targets]]
-      if {$short < [dict get $cells step] || $count >= 12} {
+      if {[tcl::mathfunc::max {*}$errors] > $tolerance && $count > 0} {
+        set head [lindex [dict get $::cr_stage_chains $slice] 0]
+        set input [[$head findITerm A] getNet]
+        set output [[$head findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+          if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        odb::dbInst_destroy $head
+        odb::dbNet_destroy $output
+        dict set ::cr_stage_chains $slice [lrange [dict get $::cr_stage_chains $slice] 1 end]
+        break
+      }
+      if {[tcl::mathfunc::max {*}$errors] >= 0} {
         break
       }
       set head [lindex [dict get $::cr_stage_chains $slice] 0]
