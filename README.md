@@ -180,26 +180,20 @@ Each figure names its run.
   stage-2 registers under each slice and the slice registers that they
   launch into may differ by under 30 ps of clock arrival; in release-3
   the pairs differ by 12.4 to 97.5 ps at SS and 26.1 to 87.4 ps at FF
-  (`make check-timing`). The hops still meet setup (+73.2 ps) and hold
-  (+5.3 ps at FF). Two causes add up:
-  - the slices' registers come after the top's: the top's tree is
-    balanced to them on the placement's estimate with clock wires on M5,
-    and routed, the slices' column registers arrive 29.8 to 58.7 ps after
-    the top's `act_*` registers at SS, the east pair about 25 ps after the
-    west pair; `ring_clk`'s slice registers come 70 to 77 ps after the
-    top's (release-3, `make check-timing`). A what-if with one more
-    BUFx12 at the root of the top's register tree (`whatif-root-1`) brings
-    the port registers from 41.4 to 27.3 ps of their mean at SS and the
-    worst hop pair from 97.5 to 61.9 ps, with flat hold +10.0 ps at FF;
-    it has not been built in the ECO yet.
-  - inside the slice, the capture registers spread 62 ps routed: a branch
-    buffer of the register tree 52.6 um from its seven leaves, and the
-    clock gates' subtrees about 29 ps late. Moving the branch buffers to
-    their loads and clocking the gates one level up (`trial-tree-1`,
-    switches off in the flow) halved that spread to 32.5 ps routed, but
-    left setup at -31.1 ps before the ECO on the lane select into the
-    column assembly, whose late capture clock had given it useful skew.
-  A fix needs both levels rebuilt; it was not made in this release.
+  (`make check-timing`), while the hops meet setup (+73.2 ps) and hold
+  (+5.3 ps at FF). The top's tree parts from the slices' branches at the
+  port, so no pair shares a clock path and no pessimism is credited
+  (release-3 clocks and area, `runs/README.rst`). Work since release 1.1:
+  - the slice's own tree brings its registers within 27.1 ps at SS and
+    15.0 ps at FF (`trial-margin-2`, after the ECO), against 101.6 and
+    67.0 ps in release-3; the plan's 10 ps for the port registers is not
+    reached after two attempts (the balance on the placement's estimate,
+    and again in the ECO on the routed parasitics);
+  - the top's matched slice branches with the stage-2 registers on them
+    are a trial (`top-slices-1`, switch off): the pins agreed within
+    2.4 ps on the placement's estimate, but the trial left the stage
+    registers early at FF and 4,234 hold buffers on scan hops, and the
+    top has not been rebuilt on the new slice.
 - **The flow's slice views** (`make slice-views`), with which the top is
   built and signed off, carry the kit's 320 ps limit on each input pin
   but not the SDC's derates or the top's slews on their setup and hold
