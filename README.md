@@ -110,7 +110,7 @@ routed layout.
 | Slice die area | at most 11,500 um2 | 11,484 um2 | `release-3` (sign-off goals) |
 | Slice utilization | 56% (1 point of tolerance) | **58.70% final, missed** (best attempt 58.00%, not signed off) | `release-3`; attempts `trial-leaf-1`, `trial-margin-1` |
 | Slice setup / hold at SS / FF | met | +10.6 ps / +9.9 ps | `release-3` (sign-off) |
-| Slice clock | insertion short and stated | 371.1 ps mean at SS (315.7 to 408.0 ps), 92.3 ps skew over 1,799 flops; port registers within sign-off's 45.45 ps | `release-3` |
+| Slice clock | insertion short and stated | 320.0 ps mean at SS, 94.6 ps skew over 1,799 flops on the SPEF (371.1 ps and 92.3 ps were read from a placement estimate that gave the clock nets no wires); port registers within sign-off's 45.45 ps | `release-3` (`scripts/measure_targets.tcl` at 274942a) |
 | Slice static drop | 0.5% | 0.32% | `release-3` (sign-off) |
 | Slice GDS, DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; PASS with `--release` | `release-3` |
 | Top setup / hold | met in every mode at SS and FF | setup +9.2 ps at SS, hold +10.5 ps at FF (sign-off, slices as Liberty views) | `release-3` |
@@ -209,6 +209,10 @@ Each figure names its run.
   on scan hops between clock leaves (572), the clock tree with its dummy
   loads, and slew repair at global route; no hold buffer drives a macro
   (`runs/README.rst`, release-3 clocks and area).
+  Since release 1.1 the slice's own tree, the broadcast minimum of 40 ps,
+  leaf-ordered chains and a slew margin of 15% at global route bring it to
+  57.22% after the ECO (`trial-margin-2`), against this release's target
+  of at most 57%.
 - Mutants: survivors at both levels are listed in the sign-off logs and
   argued in `doc/verification.rst`; the pop-credit bit of the sequencer
   (`cr_stage_seq.sv`) that can never decide a fetch is among them.
