@@ -33,9 +33,11 @@ release 1.1's. What changed and what the trials reached (`runs/README.rst`):
   registers and close the hop's hold in its stage-2 rows. The scan chains
   are ordered by clock leaf, and global route repairs slew with a margin of
   15% instead of 35%.
-- **Slice area**: 57.50% after the ECO in `trial-spine-2-eco` and 57.18% at
-  6_final in `trial-margin-2`, against 58.70% in release-3 and the target
-  of at most 57%.
+- **Slice area**: the committed flow, run from release-3's global
+  placement to 6_final without its ECO (`trial-flow-1`), reads 56.93%
+  with setup +2.2 ps at SS, hold +5.7 ps at FF, 238.4 ps insertion and
+  31.6 ps skew; earlier trials read 57.22% after their ECO
+  (`trial-margin-2`). Release-3 was 58.70%, and the target is at most 57%.
 - **Slice sign-off** of `trial-spine-2-eco`: 27 checks pass (setup +5.9 ps
   at SS, hold +8.0 ps, clocks, electrical); drc fails on one V1.S.2 marker
   inside an ICGx8DC (no longer used) and record on the changed area.
@@ -210,9 +212,9 @@ Each figure names its run.
   loads, and slew repair at global route; no hold buffer drives a macro
   (`runs/README.rst`, release-3 clocks and area).
   Since release 1.1 the slice's own tree, the broadcast minimum of 40 ps,
-  leaf-ordered chains and a slew margin of 15% at global route bring it to
-  57.22% after the ECO (`trial-margin-2`), against this release's target
-  of at most 57%.
+  leaf-ordered chains and a slew margin of 15% bring it to 56.93% at
+  6_final before the ECO (`trial-flow-1`) and 57.22% after an ECO
+  (`trial-margin-2`), against this release's target of at most 57%.
 - Mutants: survivors at both levels are listed in the sign-off logs and
   argued in `doc/verification.rst`; the pop-credit bit of the sequencer
   (`cr_stage_seq.sv`) that can never decide a fetch is among them.
