@@ -150,8 +150,10 @@ south trunk's 31 um left the south band 50 ps early at SS once routed (run
 The drivers are then sized level by level, from the trunks down and twice,
 each to the candidate cell (BUFx5 to BUFx24 in RVT and LVT, ICGx3 to ICGx5)
 that brings the mean arrival below it nearest the mean of all registers at
-SS and FF together. The post-route ECO repeats the sizing on the routed
-parasitics, with the gates left as they are. Routed, the tree gives
+SS and FF together. The post-route ECO can repeat the sizing on the routed
+parasitics (``SLICE_ECO_CLOCK_BALANCE``), but that is off: once the ECO had
+routed again it widened the registers' spread at SS from 35.2 to 43.9 ps in
+run ``trial-flow-1``. Routed, the tree gives
 241.7 ps mean insertion and 22.4 ps skew over the 1,799 ``clk`` flops at SS
 (``measure_targets.tcl`` on the SPEF, run ``trial-spine-1``), against
 320.0 ps and 94.6 ps for release-3's tree from the tree builder.

@@ -16,6 +16,11 @@ TOP_ECO_THREADS ?= 8
 SLICE_ECO_SETUP_MARGIN ?= 10
 SLICE_ECO_HOLD_MARGIN ?= 10
 SLICE_ECO_SETUP_SEQUENCE ?= sizeup,swap
+
+# 1 balances the slice's clock tree again on the routed parasitics (off: in
+# trial-flow-1 it took the registers' spread at SS from 35.2 to 43.9 ps once
+# rerouted, and put the east macros after the registers at FF)
+SLICE_ECO_CLOCK_BALANCE ?= 0
 ECO_SLEW_MARGIN ?= 15
 ECO_CAP_MARGIN ?= 15
 
@@ -103,7 +108,7 @@ slice-eco: $(SLICE_ECO_WORK)/results/6_eco.odb
 top-eco: $(TOP_ECO_WORK)/results/6_eco.odb
 
 $(SLICE_ECO_WORK)/results/6_eco.odb: $(SLICE_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(ECO_PROJECT_DIR)/flow/lib/clock_tree.tcl
-	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_slice/config.mk,$(SLICE_ECO_WORK),$(SLICE_ECO_SPEF_SLOW),$(SLICE_ECO_SPEF_FAST),$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN),$(SLICE_ECO_THREADS),0,1,$(SLICE_ECO_SETUP_SEQUENCE))
+	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_slice/config.mk,$(SLICE_ECO_WORK),$(SLICE_ECO_SPEF_SLOW),$(SLICE_ECO_SPEF_FAST),$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN),$(SLICE_ECO_THREADS),0,$(SLICE_ECO_CLOCK_BALANCE),$(SLICE_ECO_SETUP_SEQUENCE))
 
 $(TOP_ECO_WORK)/results/6_eco.odb: $(TOP_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT)
 	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_top/config.mk,$(TOP_ECO_WORK),$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_THREADS),1,0)

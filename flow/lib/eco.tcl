@@ -120,9 +120,10 @@ foreach bterm [expr {$hold_ports ? [$block getBTerms] : {}}] {
 eco_say "[llength $held_nets] port nets and [llength $held_insts] cells on them held"
 
 # With ECO_CLOCK_BALANCE set, size the register tree's drivers again on the
-# routed parasitics. The tree was balanced on placement estimates, and its
-# leaves came out 5.8 ps apart (standard deviation) at SS once routed
-# (trial-spine-1). The clock gates keep their cells: a wider gate moves its
+# routed parasitics (off in the flow, SLICE_ECO_CLOCK_BALANCE). The tree was
+# balanced on placement estimates, and its leaves came out 5.8 ps apart
+# (standard deviation) at SS once routed (trial-spine-1); the second
+# balance helped at FF there and hurt at SS in trial-flow-1. The clock gates keep their cells: a wider gate moves its
 # enable pin off that net's routes, and repair then stops on RSZ-0074.
 if {[env_var_exists_and_non_empty ECO_CLOCK_BALANCE] && $::env(ECO_CLOCK_BALANCE)} {
   source $::env(CR_FLOW_DIR)/lib/clock_tree.tcl

@@ -24,8 +24,8 @@ release 1.1's. What changed and what the trials reached (`runs/README.rst`):
   a root beside the pin, a spine in the macro row's channel, band trunks,
   mids and leaves of at most 20 registers, the clock gates at the centre of
   their registers in a leaf's or a mid's place, and the drivers sized level
-  by level so that each group comes to the mean at SS and FF together, then
-  again in the ECO on the routed parasitics. Routed, it reads 249.4 ps mean
+  by level so that each group comes to the mean at SS and FF together (a
+  second balance in the ECO is off, `trial-flow-1`). Routed, it reads 249.4 ps mean
   insertion and 32.4 ps skew against release-3's 320.0 and 94.6 ps
   (`measure_targets.tcl` on the SPEF, `trial-spine-2-eco`).
 - **The slice's budget** gives `bc_*` a minimum input delay of 40 ps: the
