@@ -21,6 +21,11 @@ SLICE_ECO_SETUP_SEQUENCE ?= sizeup,swap
 # trial-flow-1 it took the registers' spread at SS from 35.2 to 43.9 ps once
 # rerouted, and put the east macros after the registers at FF)
 SLICE_ECO_CLOCK_BALANCE ?= 0
+# 1 sizes the leaves of the slice's port registers on the routed parasitics
+# so that those registers come together (off: in trial-trim-1 it widened
+# their window at SS from 28.6 to 34.4 ps, since the gated column registers
+# keep their gates' cells and moved later with the mids' loads)
+SLICE_ECO_PORT_TRIM ?= 0
 ECO_SLEW_MARGIN ?= 15
 ECO_CAP_MARGIN ?= 15
 
@@ -66,7 +71,7 @@ eco_flow = $(MAKE) -C $(FLOW_HOME) \
 # $(5) setup margin, $(6) hold margin, $(7) threads, $(8) 1 to hold the port
 # nets and their cells out of repair, $(9) 1 to balance the register tree
 # again on the routed parasitics, $(10) the setup repair's moves (empty for
-# all)
+# all), $(11) 1 to trim the port registers' leaves
 #
 # The detailed route runs in sessions of its own from the globally routed
 # database. When one stops on DRT-1231 (a pin without an access point) or
@@ -78,7 +83,7 @@ define eco_stage
 	ECO_SOURCE=$(2)/results/6_final.odb ECO_SOURCE_SDC=$(2)/results/6_final.sdc \
 	ECO_SPEF_SLOW=$(3) ECO_SPEF_FAST=$(4) \
 	ECO_SETUP_MARGIN=$(5) ECO_HOLD_MARGIN=$(6) ECO_HOLD_PORT_NETS=$(8) ECO_CLOCK_BALANCE=$(9) \
-	ECO_SETUP_SEQUENCE=$(10) \
+	ECO_SETUP_SEQUENCE=$(10) ECO_PORT_TRIM=$(11) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	$(call eco_flow,$(1),$(2),$(7)) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco
 	list=$(2)/results/eco/6_eco_route_list.txt; : > $$list; round=1; \
@@ -108,10 +113,10 @@ slice-eco: $(SLICE_ECO_WORK)/results/6_eco.odb
 top-eco: $(TOP_ECO_WORK)/results/6_eco.odb
 
 $(SLICE_ECO_WORK)/results/6_eco.odb: $(SLICE_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(ECO_PROJECT_DIR)/flow/lib/clock_tree.tcl
-	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_slice/config.mk,$(SLICE_ECO_WORK),$(SLICE_ECO_SPEF_SLOW),$(SLICE_ECO_SPEF_FAST),$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN),$(SLICE_ECO_THREADS),0,$(SLICE_ECO_CLOCK_BALANCE),$(SLICE_ECO_SETUP_SEQUENCE))
+	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_slice/config.mk,$(SLICE_ECO_WORK),$(SLICE_ECO_SPEF_SLOW),$(SLICE_ECO_SPEF_FAST),$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN),$(SLICE_ECO_THREADS),0,$(SLICE_ECO_CLOCK_BALANCE),$(SLICE_ECO_SETUP_SEQUENCE),$(SLICE_ECO_PORT_TRIM))
 
 $(TOP_ECO_WORK)/results/6_eco.odb: $(TOP_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT)
-	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_top/config.mk,$(TOP_ECO_WORK),$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_THREADS),1,0)
+	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_top/config.mk,$(TOP_ECO_WORK),$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_THREADS),1,0,,0)
 
 # Time the source and the ECO result in one session a corner, with the
 # mode's constraints, as sign-off does.

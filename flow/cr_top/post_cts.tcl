@@ -128,8 +128,10 @@ cr_split_far_sinks clknet_*ring_clk 30 BUFx12_ASAP7_75t_R
 # Balance the register tree against the slices' registers (the slice pin
 # plus the slice's own insertion at SS). In release-2 the slices' column
 # registers came 24 to 68 ps after the top's, and flat timing failed.
+# With the matched slice tree the register tree alone carries the balance,
+# and four buffers left the slices 34.5 ps late (top-slices-1): allow eight.
 cr_balance_slices clk {u_slice0 u_slice1 u_slice2 u_slice3} $::env(CR_SLICE_INSERTION) \
-  BUFx12_ASAP7_75t_R 12 4
+  BUFx12_ASAP7_75t_R 12 [expr {"clk" in $slice_clocks ? 4 : 8}]
 # ring_clk alike: in release-2's flat timing the slices' ring registers came
 # 77 ps after the top's at FF, and the ring_out_valid output missed hold.
 cr_balance_slices ring_clk {u_slice0 u_slice1 u_slice2 u_slice3} $::env(CR_SLICE_INSERTION) \

@@ -354,6 +354,135 @@ proc cr_balance_tree {levels candidates {estimate 1}} {
   }
 }
 
+# Clock pins of a clock's registers on port paths: the endpoints that the
+# inputs matching input_pattern reach and the startpoints of the outputs
+# matching output_pattern, found through every arc so that no case analysis
+# hides them. In the slice these are the bc_* capture registers and the
+# col_* column registers, which flat timing holds to one window; the
+# static, test and reset inputs reach every register and are left out.
+proc cr_port_register_pins {clock input_pattern output_pattern} {
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    dict set clock_pins [get_full_name [$pin instance]] $pin
+  }
+  set found [dict create]
+  foreach pin [concat \
+      [sta::get_fanout -from [get_ports $input_pattern] -endpoints_only -flat -trace_arcs all] \
+      [sta::get_fanin -to [get_ports $output_pattern] -startpoints_only -flat -trace_arcs all]] {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $clock_pins $name]} {
+      dict set found $name [dict get $clock_pins $name]
+    }
+  }
+  if {[dict size $found] == 0} {
+    error "clock_tree: no $clock register on $input_pattern or $output_pattern"
+  }
+  return [dict values $found]
+}
+
+# Earliest and latest rising arrival over pins, for each corner by name.
+proc cr_arrival_range {pins} {
+  sta::find_timing
+  set range [dict create]
+  foreach pin $pins {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      regexp {^\d+ (\S+) } [$path tag] -> corner
+      set value [expr {[$path arrival] * 1e12}]
+      if {![dict exists $range $corner]} {
+        dict set range $corner [list $value $value]
+      }
+      lassign [dict get $range $corner] low high
+      dict set range $corner [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
+    }
+    $paths finish
+  }
+  return $range
+}
+
+proc cr_format_range {range} {
+  return [join [dict values [dict map {corner pair} $range {
+    lassign $pair low high
+    format "%s %.1f to %.1f (%.1f)" $corner $low $high [expr {$high - $low}]
+  }]] ", "]
+}
+
+# How far the earliest or latest of a range lies from the targets, at the
+# worst corner.
+proc cr_range_error {range targets} {
+  set error 0.0
+  dict for {corner target} $targets {
+    lassign [dict get $range $corner] low high
+    set error [expr {max($error, abs($low - $target), abs($high - $target))}]
+  }
+  return $error
+}
+
+# Trim the leaves that clock port registers on the routed parasitics: size
+# each such leaf driver so that the earliest and the latest of its port
+# registers lie nearest the mean over all port registers at every corner,
+# keeping its cell where no candidate does better by half a picosecond.
+# Only leaves change, so the trunks and mids keep their cells. The leaves
+# are sized one at a time with the others' cells in place, since a leaf's
+# input load moves its siblings on the same mid; rounds repeats the pass.
+proc cr_trim_port_leaves {port_pins candidates rounds} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set port_names [dict create]
+  foreach pin $port_pins {
+    dict set port_names [get_full_name $pin] 1
+  }
+  set leaves [dict create]
+  foreach name [dict get $::cr_tree_levels leaf] {
+    set inst [$block findInst $name]
+    set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "buffer"}]
+    set mine {}
+    foreach pin [cr_sinks_below $inst] {
+      if {[dict exists $port_names [get_full_name $pin]]} {
+        lappend mine $pin
+      }
+    }
+    if {[llength $mine] > 0 && [llength [dict get $candidates $kind]] > 0} {
+      dict set leaves $name [list $inst $kind $mine [[$inst getMaster] getName]]
+    }
+  }
+  puts "clock_tree: [dict size $leaves] leaves clock [llength $port_pins] port registers: [cr_format_range [cr_arrival_range $port_pins]]"
+  set targets [cr_mean_arrival $port_pins]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set changed 0
+    dict for {name leaf} $leaves {
+      lassign $leaf inst kind pins
+      set kept [[$inst getMaster] getName]
+      set errors [dict create $kept [cr_range_error [cr_arrival_range $pins] $targets]]
+      foreach cell [dict get $candidates $kind] {
+        if {$cell ne $kept} {
+          $inst swapMaster [$db findMaster $cell]
+          dict set errors $cell [cr_range_error [cr_arrival_range $pins] $targets]
+        }
+      }
+      set best [lindex [lsort -real -stride 2 -index 1 $errors] 0]
+      if {[dict get $errors $best] >= [dict get $errors $kept] - 0.5} {
+        set best $kept
+      } else {
+        incr changed
+      }
+      $inst swapMaster [$db findMaster $best]
+    }
+    puts "clock_tree: trim round $round: $changed leaves resized, target [cr_format_means $targets]: [cr_format_range [cr_arrival_range $port_pins]]"
+    set targets [cr_mean_arrival $port_pins]
+  }
+  dict for {name leaf} $leaves {
+    lassign $leaf inst kind pins before_cell
+    set after_cell [[$inst getMaster] getName]
+    if {$after_cell ne $before_cell} {
+      puts [format "clock_tree: %-40s %-16s to %-16s %3d port registers at %s" $name \
+        [regsub {_ASAP7_75t} $before_cell ""] [regsub {_ASAP7_75t} $after_cell ""] \
+        [llength $pins] [cr_format_range [cr_arrival_range $pins]]]
+    }
+  }
+}
+
 # Candidate cells of the balance, from strong to weak. ICGx8DC is left out:
 # the routed pin access of one left two V1 cuts closer than V1.S.2 allows
 # inside it, which sign-off's deck found and the router did not

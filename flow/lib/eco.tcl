@@ -132,6 +132,20 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_BALANCE] && $::env(ECO_CLOCK_BALANCE
   eco_timing balanced
 }
 
+# With ECO_PORT_TRIM set, size the leaves that clock port registers so that
+# those registers come together on the routed parasitics (the port
+# registers' window, SLICE_ECO_PORT_TRIM). Clock gates keep their cells, as
+# above.
+if {[env_var_exists_and_non_empty ECO_PORT_TRIM] && $::env(ECO_PORT_TRIM)} {
+  source $::env(CR_FLOW_DIR)/lib/clock_tree.tcl
+  cr_find_register_tree
+  set candidates [cr_tree_candidates]
+  dict set candidates gate {}
+  dict lappend candidates buffer BUFx4f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R
+  cr_trim_port_leaves [cr_port_register_pins clk bc_* col_*] $candidates 2
+  eco_timing trimmed
+}
+
 # ECO_SETUP_SEQUENCE limits the setup repair's moves. On the slice with its
 # own tree, buffer removal crashed (segmentation fault) and rebuffering
 # stopped on RSZ-0074, both while building buffered nets from the global
