@@ -137,6 +137,15 @@ cr_balance_slices clk {u_slice0 u_slice1 u_slice2 u_slice3} $::env(CR_SLICE_INSE
 cr_balance_slices ring_clk {u_slice0 u_slice1 u_slice2 u_slice3} $::env(CR_SLICE_INSERTION) \
   BUFx12_ASAP7_75t_R 12 6
 
+# With the matched slice tree, order each scan chain leaf by leaf, so that
+# the stage registers, which now come with the slices' registers rather
+# than with the top's, follow one another in their chains: in
+# top-slices-1 the scan hops into them took most of 4,234 hold buffers.
+if {"clk" ni $slice_clocks} {
+  source $::env(CR_FLOW_DIR)/scan/scan_leaf_order.tcl
+  cr_scan_order_by_leaf
+}
+
 # read the constraints against the built tree, then repair and legalize
 set ::clock_tree_built 1
 read_sdc $::env(CR_SDC_FILE)

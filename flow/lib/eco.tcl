@@ -64,6 +64,14 @@ eco_say "$block_name from $::env(ECO_SOURCE)"
 # Extraction orders the routed wires for RC, and the detailed router then
 # reads them wrongly (431,297 violations at 30% of the first iteration in
 # slice-eco-1, against 31 on the same wires unextracted).
+#
+# Estimate from placement first, so that the nets that repair makes or
+# changes get estimated wires: with parasitics from a SPEF alone they got
+# none, and a BUFx2 that repair_design put on a 32 fF net read as met in
+# the ECO and cost 27 ps once routed (release-4: setup +10.6 ps in the
+# ECO, -16.4 ps at sign-off, lane_data_q[229] to column 5's assembly_cur).
+# The SPEF then replaces the estimate on every net that it holds.
+log_cmd estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   set variable ECO_SPEF_[string toupper $corner]
   if {![env_var_exists_and_non_empty $variable]} {
