@@ -64,14 +64,6 @@ eco_say "$block_name from $::env(ECO_SOURCE)"
 # Extraction orders the routed wires for RC, and the detailed router then
 # reads them wrongly (431,297 violations at 30% of the first iteration in
 # slice-eco-1, against 31 on the same wires unextracted).
-#
-# Estimate from placement first, so that the nets that repair makes or
-# changes get estimated wires: with parasitics from a SPEF alone they got
-# none, and a BUFx2 that repair_design put on a 32 fF net read as met in
-# the ECO and cost 27 ps once routed (release-4: setup +10.6 ps in the
-# ECO, -16.4 ps at sign-off, lane_data_q[229] to column 5's assembly_cur).
-# The SPEF then replaces the estimate on every net that it holds.
-log_cmd estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   set variable ECO_SPEF_[string toupper $corner]
   if {![env_var_exists_and_non_empty $variable]} {
@@ -163,8 +155,19 @@ if {[env_var_exists_and_non_empty ECO_SETUP_SEQUENCE]} {
   lappend setup_options -sequence $::env(ECO_SETUP_SEQUENCE)
 }
 
-# repair slew, then setup and hold with margins
-log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+# Repair slew and capacitance with margins, where ECO_REPAIR_DESIGN is set
+# (SLICE_ECO_REPAIR_DESIGN, TOP_ECO_REPAIR_DESIGN). The nets that it makes
+# carry no parasitics here, since they come from a SPEF alone (an estimate
+# from placement ahead of the SPEF stops repair on EST-0104), so what they
+# cost is seen only once routed: in release-4's slice, which had no slew or
+# capacitance miss, it put a BUFx2 on a 32 fF net that read as met in the
+# ECO and cost 27 ps at sign-off (setup +10.6 ps in the ECO, -16.4 ps at
+# SS, lane_data_q[229] to column 5's assembly_cur).
+if {![env_var_exists_and_non_empty ECO_REPAIR_DESIGN] || $::env(ECO_REPAIR_DESIGN)} {
+  log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+}
+
+# repair setup and hold with margins
 log_cmd repair_timing -setup -setup_margin $setup_margin {*}$setup_options -verbose
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 eco_timing repaired
