@@ -194,7 +194,9 @@ Clock structure review
      - The growth is broken down by cell class before it is attacked, and
        each class is recovered at its cause (broadcast minimum, tree, chain
        order).
-     - ``release-3 clocks and area`` and ``trial-spine-2`` (runs/README.rst)
+     - ``release-3 clocks and area`` and ``trial-spine-2`` (runs/README.rst);
+       ``release-4``: 0.68 points of growth after placement (2.22 in
+       release-3), 166 hold buffers, 56.96%
    * - DR-15
      - Capture registers balanced with the column registers 45 ps later
        meet every slice figure, yet the top's ``act_*`` registers and the
@@ -203,8 +205,10 @@ Clock structure review
      - The slice's tree balances all its registers at SS and FF together,
        and the top's final balance is judged on ``act_*`` against both
        groups.
-     - ``trial-spine-1`` (capture registers 25.2 ps apart at SS); flat timing
-       not yet run on the new slice
+     - ``trial-spine-1`` (capture registers 25.2 ps apart at SS);
+       ``release-4`` (26.8 ps at SS) and ``trial-trim-1`` (a leaf trim on
+       the routed parasitics, rejected: 34.4 ps); flat timing not yet run
+       on the new slice
    * - DR-16
      - The hop's launch and capture clocks share no path, so 5% OCV adds
        about 20 ps to every ``bc_*`` hold check.
@@ -212,7 +216,12 @@ Clock structure review
      - Each slice's stage-2 registers hang on the last buffer of that
        slice's branch, 10 to 40 ps after its registers; the slice's
        ``bc_*`` minimum of 40 ps moves the hop's hold buffers to the top.
-     - ``top-slices-1`` (tree stage only); flat hold at FF not yet run
+     - ``top-slices-1`` and ``top-slices-2`` (tree stage only; the stage-2
+       registers 15 to 28 ps after the slices' registers, and the window's
+       bound 33.8 ps at SS and 20.3 ps at FF on the estimate); in
+       ``release-4``, without the matched branches, the top's tree repair
+       put 4,700 hold buffers in, about 1,950 of them on the broadcast
+       nets; flat hold at FF not yet run
    * - DR-17
      - A macro clock pin late in the window would need 45 ps more data
        delay on its inputs.

@@ -15,37 +15,57 @@ scan.
 ## Toward release 1.2
 
 This commit is not a release. Release 1.1 (below) is commit `c6f8593`, and
-its layouts and figures are those of the release run `release-3`. Since
-then the slice's flow has changed, and `make signoff` has not been run with
-it end to end, so the slice and the top that `make` builds now differ from
-release 1.1's. What changed and what the trials reached (`runs/README.rst`):
+its layouts and figures are those of the release run `release-3`. The
+release run for 1.2, `release-4` (`make signoff` from a clean clone at
+`639caa4`), did not sign the slice off, so 1.2 is not released; the
+commits after it put right the two causes, and the slice flow as committed
+now passes every sign-off check but the record in a trial from release-4's
+placement (`trial-fix-1`). What changed since 1.1 and what the runs
+reached (`runs/README.rst`):
 
 - **The slice's `clk` tree** is the flow's own (`flow/lib/clock_tree.tcl`):
   a root beside the pin, a spine in the macro row's channel, band trunks,
   mids and leaves of at most 20 registers, the clock gates at the centre of
   their registers in a leaf's or a mid's place, and the drivers sized level
-  by level so that each group comes to the mean at SS and FF together (a
-  second balance in the ECO is off, `trial-flow-1`). Routed, it reads 249.4 ps mean
-  insertion and 32.4 ps skew against release-3's 320.0 and 94.6 ps
-  (`measure_targets.tcl` on the SPEF, `trial-spine-2-eco`).
-- **The slice's budget** gives `bc_*` a minimum input delay of 40 ps: the
-  top is to clock its stage-2 registers 10 to 40 ps after the slice's
-  registers and close the hop's hold in its stage-2 rows. The scan chains
-  are ordered by clock leaf, and global route repairs slew with a margin of
-  15% instead of 35%.
-- **Slice area**: the committed flow, run from release-3's global
-  placement to 6_final without its ECO (`trial-flow-1`), reads 56.93%
-  with setup +2.2 ps at SS, hold +5.7 ps at FF, 238.4 ps insertion and
-  31.6 ps skew; earlier trials read 57.22% after their ECO
-  (`trial-margin-2`). Release-3 was 58.70%, and the target is at most 57%.
-- **Slice sign-off** of `trial-spine-2-eco`: 27 checks pass (setup +5.9 ps
-  at SS, hold +8.0 ps, clocks, electrical); drc fails on one V1.S.2 marker
-  inside an ICGx8DC (no longer used) and record on the changed area.
-- **Not done yet**: the top's matched slice distribution with the stage-2
-  registers on each slice's branch (a trial switch, off: `top-slices-1`),
-  the top's final balance on routed parasitics, slice views with the top's
-  pin slews and the derate counted once, flat timing on the new slice, and
-  the port registers within 10 ps (32.2 ps at SS in `trial-spine-2-eco`).
+  by level so that each group comes to the mean at SS and FF together.
+  In release-4 it reads 240.7 ps mean insertion and 32.3 ps skew
+  (`measure_targets.tcl` on the SPEF) against release-3's 320.0 and
+  94.6 ps; in trial-fix-1, 258.5 and 30.2 ps (the plan: under 250 and
+  under 50).
+- **The slice's area**: the broadcast inputs' minimum of 40 ps, chains
+  ordered by clock leaf and a slew margin of 15% bring the growth after
+  placement from 2.22 points (release-3) to 0.68 points: 56.96% in
+  release-4, with 166 hold buffers against 1,501. In trial-fix-1 the
+  registers came 19 ps later (the root's 100 um net to the spine routed
+  slower), global route's repair added 249 hold buffers on `bc_lane_data`,
+  and the utilization is 57.03% against the target of at most 57%.
+- **Release-4's slice sign-off** failed on setup (-16.4 ps at SS on the
+  lane select into column 5's assembly), on one `ring_clk` clock pin's
+  slew (70 ps at TT against 60) and on the record (the smaller area). The
+  ECO's slew repair had put a BUFx2 on a 32 fF net whose parasitics the
+  ECO could not see (its nets come from a SPEF alone); the slice's ECO no
+  longer runs it (`SLICE_ECO_REPAIR_DESIGN = 0`; on release-4's own 6_final
+  the ECO then reads +10.8 ps, `trial-eco-3`). A `ring_clk` split buffer
+  stood between far sinks 90 um apart; far sinks are now grouped and each
+  group gets its own buffer. **trial-fix-1** (the committed slice flow from
+  release-4's placement): 28 sign-off checks pass, setup +11.2 ps at SS,
+  hold +10.2 ps at FF, clocks 24 of 24; only the record failed, and
+  `runs/signoff.csv` holds its slice figures now.
+- **The top** in release-4 is built on release-4's slice with the
+  register tree balanced to the slices (the matched slice branches are a
+  trial switch, `CR_SLICE_CLOCKS`, off). Its tree repair put in 4,700 hold
+  buffers (1,569 in release-3), about 1,950 of them on the broadcast nets,
+  where the slice's 40 ps minimum now asks the top for the hop's hold.
+  `top-slices-2` (matched branches, tree stage): the stage-2 registers
+  come 15 to 28 ps after the slices' registers, the hop window's bound on
+  the estimate is 33.8 ps at SS and 20.3 ps at FF (release-4's top: 41.3
+  and 51.9 ps), and the tree repair still put in 4,239 hold buffers.
+- **Not reached**: the port registers within 10 ps (26.8 ps at SS in
+  release-4, three attempts: the balance on the estimate, the ECO's second
+  balance, and a leaf trim on the routed parasitics, `trial-trim-1`), the
+  top's final balance on routed parasitics, slice views with the top's pin
+  slews and the derate counted once for the flow (DR-18), flat timing and
+  handoff-check on the new slice, and a signed-off release run.
 
 ## Release 1.1
 
@@ -186,35 +206,32 @@ Each figure names its run.
   (+5.3 ps at FF). The top's tree parts from the slices' branches at the
   port, so no pair shares a clock path and no pessimism is credited
   (release-3 clocks and area, `runs/README.rst`). Work since release 1.1:
-  - the slice's own tree brings its registers within 27.1 ps at SS and
-    15.0 ps at FF (`trial-margin-2`, after the ECO), against 101.6 and
-    67.0 ps in release-3; the plan's 10 ps for the port registers is not
-    reached after two attempts (the balance on the placement's estimate,
-    and again in the ECO on the routed parasitics);
+  - the slice's own tree brings its registers within 35.8 ps at SS and
+    20.5 ps at FF (release-4), against 101.6 and 67.0 ps in release-3;
+    the plan's 10 ps for the port registers is not reached after three
+    attempts (the balance on the placement's estimate; again in the ECO on
+    the routed parasitics, `trial-flow-1`; a trim of the port registers'
+    leaves on the routed parasitics, `trial-trim-1`, which widened the
+    window from 28.6 to 34.4 ps because the gated column registers keep
+    their gates' cells in the ECO): 26.8 ps at SS in release-4;
   - the top's matched slice branches with the stage-2 registers on them
-    are a trial (`top-slices-1`, switch off): the pins agreed within
-    2.4 ps on the placement's estimate, but the trial left the stage
-    registers early at FF and 4,234 hold buffers on scan hops, and the
-    top has not been rebuilt on the new slice.
+    are a trial (`top-slices-1`, `top-slices-2`, switch off): on the
+    estimate the window's bound is 33.8 ps at SS and 20.3 ps at FF, against
+    41.3 and 51.9 ps for release-4's top; flat timing has not been run on
+    either.
 - **The flow's slice views** (`make slice-views`), with which the top is
   built and signed off, carry the kit's 320 ps limit on each input pin
   but not the SDC's derates or the top's slews on their setup and hold
   arcs. The hand-off views have them (`scripts/handoff_views.tcl`), and
   `make handoff-check` finds them 2.9 to 11.4 ps pessimistic on the hops
   against flat timing (release-3); the flow does not use them.
-- **Slice utilization** is 58.70% against 56% (1 point of tolerance), after
-  three attempts (`runs/README.rst`, trial-margin-1): the macros' clock
-  branch, chains ordered by clock leaf (58.52%), and halved repair
-  margins on top of that (58.00%, which failed sign-off on setup and port
-  skew). The outline is locked (at most 11,500 um2). In release-3 the
-  growth after placement is hold buffers on the broadcast inputs (898) and
-  on scan hops between clock leaves (572), the clock tree with its dummy
-  loads, and slew repair at global route; no hold buffer drives a macro
-  (`runs/README.rst`, release-3 clocks and area).
-  Since release 1.1 the slice's own tree, the broadcast minimum of 40 ps,
-  leaf-ordered chains and a slew margin of 15% bring it to 56.93% at
-  6_final before the ECO (`trial-flow-1`) and 57.22% after an ECO
-  (`trial-margin-2`), against this release's target of at most 57%.
+- **Slice utilization** in release 1.1 is 58.70% against 56% (1 point of
+  tolerance), after three attempts (`runs/README.rst`, trial-margin-1).
+  Since then the slice's own tree, the broadcast minimum of 40 ps,
+  leaf-ordered chains and a slew margin of 15% bring it to 56.96% in
+  release-4 and 57.03% in trial-fix-1, against this release's target of at
+  most 57%; the 0.07 points between them are 249 hold buffers on
+  `bc_lane_data` that trial-fix-1's later tree needed.
 - Mutants: survivors at both levels are listed in the sign-off logs and
   argued in `doc/verification.rst`; the pop-credit bit of the sequencer
   (`cr_stage_seq.sv`) that can never decide a fetch is among them.
