@@ -155,8 +155,18 @@ parasitics (``SLICE_ECO_CLOCK_BALANCE``), but that is off: once the ECO had
 routed again it widened the registers' spread at SS from 35.2 to 43.9 ps in
 run ``trial-flow-1``. Routed, the tree gives
 241.7 ps mean insertion and 22.4 ps skew over the 1,799 ``clk`` flops at SS
-(``measure_targets.tcl`` on the SPEF, run ``trial-spine-1``), against
-320.0 ps and 94.6 ps for release-3's tree from the tree builder.
+(``measure_targets.tcl`` on the SPEF, run ``trial-spine-1``), 240.7 ps and
+32.3 ps in ``release-4`` and 258.5 ps and 30.2 ps in ``trial-fix-1``, against
+320.0 ps and 94.6 ps for release-3's tree from the tree builder. The two
+runs built the same tree cell for cell; in trial-fix-1 the root's 100 um
+net to the spine routed slower and put every register about 19 ps later.
+The port registers (the ``bc_*`` capture registers and the ``col_*``
+column registers) lie 26.8 ps apart at SS in release-4, not within the
+plan's 10 ps. The widest part of that is the 208 column registers behind
+the clock gates (250.6 to 271.9 ps at SS in ``trial-flow-1``): a trim of
+the buffer leaves alone on the routed parasitics moved them later through
+the mids' loads and widened the window to 34.4 ps (``trial-trim-1``,
+``SLICE_ECO_PORT_TRIM``, off).
 
 The staging macros hang on a branch of their own off the root, one BUFx12
 beside the root and one beside each macro, so that their clocks come early
@@ -164,7 +174,21 @@ and their input hold of 50 ps (55 ps derated) needs no buffers. The branch is
 a designed offset: the macros are clocked 6 to 25 ps before the registers'
 mean at FF (``scripts/macro_input_hold.tcl``, run ``trial-spine-1``), which the
 write paths into the macros pay from their setup margin, and their input
-hold is +8.6 ps or more at FF in func mode and +50.5 ps in mbist mode.
+hold is +8.6 ps or more at FF in func mode and +50.5 ps in mbist mode. The
+offset follows the register tree's routing: 8 ps before to 7 ps after the
+mean at FF in ``release-4`` (149.0 to 164.3 ps against 157.0), 11 to 27 ps
+before it in ``trial-fix-1``; both passed sign-off's macros check, with
+hold +7.8 ps (release-4) and +10.2 ps (trial-fix-1) at FF.
+
+``ring_clk`` is built by the tree builder. Its leaves can span the block,
+so the sinks of a leaf that lie more than 30 um from its driver are cut at
+the widest gap along their wider side until each group spans at most
+30 um, each group gets a BUFx12 at its centre, and the new nets are checked
+again (``flow/lib/clock_leaves.tcl``). In release-4 all far sinks of a
+leaf still shared one buffer, at (26.8, 75.9) um, between a register at
+y = 3.5 um and three at y = 95 um, and that register's clock slew was
+70 ps at TT against sign-off's 60; with the groups it has a buffer of its
+own (``trial-fix-1``, clocks check 24 of 24).
 
 Top clock tree
 ~~~~~~~~~~~~~~
