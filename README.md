@@ -36,9 +36,10 @@ reached (`runs/README.rst`):
   ordered by clock leaf and a slew margin of 15% bring the growth after
   placement from 2.22 points (release-3) to 0.68 points: 56.96% in
   release-4, with 166 hold buffers against 1,501. In trial-fix-1 the
-  registers came 19 ps later (the root's 100 um net to the spine routed
-  slower), global route's repair added 249 hold buffers on `bc_lane_data`,
-  and the utilization is 57.03% against the target of at most 57%.
+  `lane_data_q` registers' hold at global route fell just inside the
+  flow's 10 ps margin, its repair added 249 hold buffers on
+  `bc_lane_data`, and the utilization is 57.03% against the target of at
+  most 57%.
 - **Release-4's slice sign-off** failed on setup (-16.4 ps at SS on the
   lane select into column 5's assembly), on one `ring_clk` clock pin's
   slew (70 ps at TT against 60) and on the record (the smaller area). The
