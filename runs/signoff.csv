@@ -1,19 +1,19 @@
 name,figure,value
 cr_slice,bench_drain_bytes_per_cycle,64
 cr_slice,bench_mbist_cycles,5382
-cr_slice,cell_area_um2,3144.53
+cr_slice,cell_area_um2,2967.85
 cr_slice,core_area_um2,10576.7
 cr_slice,die_area_um2,11483.9
 cr_slice,excepted_endpoints,342
 cr_slice,exceptions,27
-cr_slice,hold_slack_ns,0.009889
+cr_slice,hold_slack_ns,0.010221
 cr_slice,max_delays_ns,0.909
 cr_slice,period_ns,0.909
-cr_slice,power_mw,64.8838
-cr_slice,setup_slack_ns,0.010584
+cr_slice,power_mw,64.0141
+cr_slice,setup_slack_ns,0.011204
 cr_slice,synth_cells,24765
 cr_slice,timed_endpoints,13174
-cr_slice,wire_length_um,235977
+cr_slice,wire_length_um,233349
 cr_top,bench_drain_bytes_per_cycle,64
 cr_top,bench_mbist_cycles,5382
 cr_top,cell_area_um2,5500.77

@@ -50,8 +50,10 @@ reached (`runs/README.rst`):
   stood between far sinks 90 um apart; far sinks are now grouped and each
   group gets its own buffer. **trial-fix-1** (the committed slice flow from
   release-4's placement): 28 sign-off checks pass, setup +11.2 ps at SS,
-  hold +10.2 ps at FF, clocks 24 of 24; only the record failed, and
-  `runs/signoff.csv` holds its slice figures now.
+  hold +10.2 ps at FF, clocks 24 of 24; only the record failed, and a
+  second run with `--record` renewed the slice's figures in
+  `runs/signoff.csv` and read `SIGNOFF PASS cr_slice` (a trial's layout,
+  not a release run's).
 - **The top** in release-4 is built on release-4's slice with the
   register tree balanced to the slices (the matched slice branches are a
   trial switch, `CR_SLICE_CLOCKS`, off). Its tree repair put in 4,700 hold
