@@ -272,9 +272,21 @@ level's own port registers to the limit, and both pass (the top's within
 19.1 ps at SS). Flat timing was not run at TT.
 Over all 6,116 flops of the top, the ``clk`` insertion at SS is 581.4 ps on
 average (555.8 to 637.7 ps) with 81.9 ps of skew, and over the slice's
-1,799 flops 371.1 ps (315.7 to 408.0 ps) with 92.3 ps of skew (release-3;
-``scripts/measure_targets.tcl``). Sign-off limits the slew at every clock
-pin to 60 ps at TT, and both levels meet it.
+1,799 flops 320.0 ps with 94.6 ps of skew (release-3;
+``scripts/measure_targets.tcl`` on the SPEF, as corrected at 274942a: the
+371.1 ps given before came from a placement estimate that gave the clock
+nets no wires). Sign-off limits the slew at every clock pin to 60 ps at
+TT, and both levels meet it.
+
+The slice that the flow builds since release 1.1 has its own tree (README,
+Toward release 1.2). In ``release-4`` its views give 248.9 ps at SS and
+151.8 ps at FF from the ``clk`` pin to its flip-flops (295.6 and 173.5 ps
+in release-3), and ``measure_targets.tcl`` reads 240.7 ps mean insertion
+with 32.3 ps of skew. Flat timing of release-4's two levels on the flow's
+own extraction (``make check-timing-flow``) puts the port registers within
+44.9 ps of their mean at SS and 45.3 ps at FF, and the hop pairs 15.4 to
+76.4 ps apart at SS and 30.9 to 73.3 ps at FF; release-4's slice is not
+signed off, and these are not release figures.
 
 The plan holds the stage-2 registers under each slice and the slice
 registers that they launch into within 30 ps of each other, so that the
