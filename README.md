@@ -57,8 +57,15 @@ reached (`runs/README.rst`):
 - **The top** in release-4 is built on release-4's slice with the
   register tree balanced to the slices (the matched slice branches are a
   trial switch, `CR_SLICE_CLOCKS`, off). Its tree repair put in 4,700 hold
-  buffers (1,569 in release-3), about 1,950 of them on the broadcast nets,
-  where the slice's 40 ps minimum now asks the top for the hop's hold.
+  buffers and global route's 2,627 (1,569 and 624 in release-3), about
+  1,950 of the first on the broadcast nets, where the slice's 40 ps
+  minimum now asks the top for the hop's hold. Its sign-off passes all of
+  the top's own checks (setup +6.0 ps at SS, hold +12.0 ps at FF, port
+  skew 25.0 ps, drop 1.50%) and fails `levels` (the slice) and `record`
+  (cell area 5,849.7 um2 against 5,500.8). Flat timing on the flow's
+  extraction: setup -16.4 ps (the slice's path), hold +3.7 ps at FF on a
+  broadcast hop (+5.3 ps in release-3), port registers within 45.3 ps
+  against 45.5, hop pairs 15.4 to 76.4 ps at SS and 30.9 to 73.3 ps at FF.
   `top-slices-2` (matched branches, tree stage): the stage-2 registers
   come 15 to 28 ps after the slices' registers, the hop window's bound on
   the estimate is 33.8 ps at SS and 20.3 ps at FF (release-4's top: 41.3
