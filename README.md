@@ -70,6 +70,13 @@ reached (`runs/README.rst`):
   come 15 to 28 ps after the slices' registers, the hop window's bound on
   the estimate is 33.8 ps at SS and 20.3 ps at FF (release-4's top: 41.3
   and 51.9 ps), and the tree repair still put in 4,239 hold buffers.
+- **Release-4's project checks**: the four-state reset, the scan shift of
+  12, 24 and all 72 flat chains and both levels' targets pass;
+  `make check-timing` fails (the slice's -16.4 ps and the hop window);
+  `make check-gate-mbist` stopped in its build, since it modelled only
+  ICGx1 and the slice's tree sizes its clock gates (the check now wraps
+  each clock gate cell on the ICGx1 model). `make signoff` ended with
+  make's error status after 4 h 38 min.
 - **Not reached**: the port registers within 10 ps (26.8 ps at SS in
   release-4, three attempts: the balance on the estimate, the ECO's second
   balance, and a leaf trim on the routed parasitics, `trial-trim-1`), the
@@ -224,6 +231,10 @@ Each figure names its run.
     leaves on the routed parasitics, `trial-trim-1`, which widened the
     window from 28.6 to 34.4 ps because the gated column registers keep
     their gates' cells in the ECO): 26.8 ps at SS in release-4;
+  - release-4's top, balanced to the slices without the matched branches,
+    leaves the pairs 15.4 to 76.4 ps apart at SS and 30.9 to 73.3 ps at FF
+    (`make check-timing` in the run), the stage-2 registers early at both
+    corners;
   - the top's matched slice branches with the stage-2 registers on them
     are a trial (`top-slices-1`, `top-slices-2`, switch off): on the
     estimate the window's bound is 33.8 ps at SS and 20.3 ps at FF, against
