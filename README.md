@@ -74,9 +74,11 @@ reached (`runs/README.rst`):
   12, 24 and all 72 flat chains and both levels' targets pass;
   `make check-timing` fails (the slice's -16.4 ps and the hop window);
   `make check-gate-mbist` stopped in its build, since it modelled only
-  ICGx1 and the slice's tree sizes its clock gates (the check now wraps
-  each clock gate cell on the ICGx1 model). `make signoff` ended with
-  make's error status after 4 h 38 min.
+  ICGx1 and the slice's tree sizes its clock gates; the check now wraps
+  each clock gate cell on the ICGx1 model, and so it passed on release-4's
+  sign-off netlists (all 40 macros tested and clean in 5,382 cycles, both
+  forced faults flagged). `make signoff` ended with make's error status
+  after 4 h 38 min.
 - **Not reached**: the port registers within 10 ps (26.8 ps at SS in
   release-4, three attempts: the balance on the estimate, the ECO's second
   balance, and a leaf trim on the routed parasitics, `trial-trim-1`), the
