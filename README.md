@@ -62,8 +62,8 @@ reached (`runs/README.rst`):
   minimum now asks the top for the hop's hold. Its sign-off passes all of
   the top's own checks (setup +6.0 ps at SS, hold +12.0 ps at FF, port
   skew 25.0 ps, drop 1.50%) and fails `levels` (the slice) and `record`
-  (cell area 5,849.7 um2 against 5,500.8). Flat timing on the flow's
-  extraction: setup -16.4 ps (the slice's path), hold +3.7 ps at FF on a
+  (cell area 5,849.7 um2 against 5,500.8). Flat timing (`make
+  check-timing` in the run): setup -16.4 ps (the slice's path), hold +3.7 ps at FF on a
   broadcast hop (+5.3 ps in release-3), port registers within 45.3 ps
   against 45.5, hop pairs 15.4 to 76.4 ps at SS and 30.9 to 73.3 ps at FF.
   `top-slices-2` (matched branches, tree stage): the stage-2 registers
@@ -83,8 +83,8 @@ reached (`runs/README.rst`):
   release-4, three attempts: the balance on the estimate, the ECO's second
   balance, and a leaf trim on the routed parasitics, `trial-trim-1`), the
   top's final balance on routed parasitics, slice views with the top's pin
-  slews and the derate counted once for the flow (DR-18), flat timing and
-  handoff-check on the new slice, and a signed-off release run.
+  slews and the derate counted once for the flow (DR-18), handoff-check
+  on the new slice (not run), and a signed-off release run.
 
 ## Release 1.1
 
@@ -93,8 +93,8 @@ come from the release run `release-3`: `make signoff` from a new clone at
 `ff356e1` with `build/` empty (5 h 58 min), both levels rebuilt from the
 RTL to GDS with their post-route ECOs, signed off, and the project's
 checks run
-(`runs/README.rst`, `runs/logs/release-3.txt`). The commits after
-`ff356e1` change the result of no flow stage (the flow files that they
+(`runs/README.rst`, `runs/logs/release-3.txt`). The commits from
+`ff356e1` to `c6f8593` change the result of no flow stage (the flow files that they
 touch behave as before with the new switches off, which was not rerun
 end to end): they add a judged figure to flat timing (the broadcast
 hop's clock skew) and a what-if option to it,
