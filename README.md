@@ -83,8 +83,11 @@ reached (`runs/README.rst`):
   release-4, three attempts: the balance on the estimate, the ECO's second
   balance, and a leaf trim on the routed parasitics, `trial-trim-1`), the
   top's final balance on routed parasitics, slice views with the top's pin
-  slews and the derate counted once for the flow (DR-18), handoff-check
-  on the new slice (not run), and a signed-off release run.
+  slews and the derate counted once for the flow (DR-18), and a
+  signed-off release run. `make handoff-check`, run in release-4's clone
+  after the run, passes: the slice's views read the hop holds at most
+  1.0 ps better than flat timing (the limit) and the setups 8.7 to 17.2 ps
+  worse.
 
 ## Release 1.1
 
