@@ -236,5 +236,7 @@ Clock structure review
      - minor
      - The derate is counted once on the slice's arcs, and the integration
        notes say how.
-     - not yet run: the flow's views carry no derates, and the hand-off
-       views do
+     - not yet done for the flow: its views carry no derates, and the
+       hand-off views do; ``make handoff-check`` on release-4's layouts
+       (run after ``release-4``) finds the hand-off views at most 1.0 ps
+       optimistic on the hop holds, at the limit
