@@ -34,6 +34,12 @@ ECO_CAP_MARGIN ?= 15
 # (release-4).
 SLICE_ECO_REPAIR_DESIGN ?= 0
 TOP_ECO_REPAIR_DESIGN ?= 1
+# A percentage of the paths with setup slack on which to size cells down
+# after setup repair, to recover area on the routed parasitics (off: on
+# trial-fix-1's 6_final, 50 resized 289 cells for 2.9 um2 and left 490
+# slew misses, trial-recover-1).
+SLICE_ECO_RECOVER_AREA ?= 0
+TOP_ECO_RECOVER_AREA ?= 0
 
 # The top meets setup at SS and needs its hold repaired. A small setup
 # margin, so that repair touches only the few setup paths within 5 ps (3 of
@@ -78,7 +84,7 @@ eco_flow = $(MAKE) -C $(FLOW_HOME) \
 # nets and their cells out of repair, $(9) 1 to balance the register tree
 # again on the routed parasitics, $(10) the setup repair's moves (empty for
 # all), $(11) 1 to trim the port registers' leaves, $(12) 1 to repair slew
-# and capacitance
+# and capacitance, $(13) the percentage of paths on which to recover area
 #
 # The detailed route runs in sessions of its own from the globally routed
 # database. When one stops on DRT-1231 (a pin without an access point) or
@@ -90,7 +96,7 @@ define eco_stage
 	ECO_SOURCE=$(2)/results/6_final.odb ECO_SOURCE_SDC=$(2)/results/6_final.sdc \
 	ECO_SPEF_SLOW=$(3) ECO_SPEF_FAST=$(4) \
 	ECO_SETUP_MARGIN=$(5) ECO_HOLD_MARGIN=$(6) ECO_HOLD_PORT_NETS=$(8) ECO_CLOCK_BALANCE=$(9) \
-	ECO_SETUP_SEQUENCE=$(10) ECO_PORT_TRIM=$(11) ECO_REPAIR_DESIGN=$(12) \
+	ECO_SETUP_SEQUENCE=$(10) ECO_PORT_TRIM=$(11) ECO_REPAIR_DESIGN=$(12) ECO_RECOVER_AREA=$(13) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	$(call eco_flow,$(1),$(2),$(7)) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco
 	list=$(2)/results/eco/6_eco_route_list.txt; : > $$list; round=1; \
@@ -120,10 +126,10 @@ slice-eco: $(SLICE_ECO_WORK)/results/6_eco.odb
 top-eco: $(TOP_ECO_WORK)/results/6_eco.odb
 
 $(SLICE_ECO_WORK)/results/6_eco.odb: $(SLICE_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(ECO_PROJECT_DIR)/flow/lib/clock_tree.tcl
-	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_slice/config.mk,$(SLICE_ECO_WORK),$(SLICE_ECO_SPEF_SLOW),$(SLICE_ECO_SPEF_FAST),$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN),$(SLICE_ECO_THREADS),0,$(SLICE_ECO_CLOCK_BALANCE),$(SLICE_ECO_SETUP_SEQUENCE),$(SLICE_ECO_PORT_TRIM),$(SLICE_ECO_REPAIR_DESIGN))
+	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_slice/config.mk,$(SLICE_ECO_WORK),$(SLICE_ECO_SPEF_SLOW),$(SLICE_ECO_SPEF_FAST),$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN),$(SLICE_ECO_THREADS),0,$(SLICE_ECO_CLOCK_BALANCE),$(SLICE_ECO_SETUP_SEQUENCE),$(SLICE_ECO_PORT_TRIM),$(SLICE_ECO_REPAIR_DESIGN),$(SLICE_ECO_RECOVER_AREA))
 
 $(TOP_ECO_WORK)/results/6_eco.odb: $(TOP_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT)
-	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_top/config.mk,$(TOP_ECO_WORK),$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_THREADS),1,0,,0,$(TOP_ECO_REPAIR_DESIGN))
+	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_top/config.mk,$(TOP_ECO_WORK),$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_THREADS),1,0,,0,$(TOP_ECO_REPAIR_DESIGN),$(TOP_ECO_RECOVER_AREA))
 
 # Time the source and the ECO result in one session a corner, with the
 # mode's constraints, as sign-off does.

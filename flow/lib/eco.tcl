@@ -37,6 +37,19 @@ proc eco_worst {corner path_delay} {
   return $worst
 }
 
+proc eco_cell_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  return $area
+}
+
 proc eco_timing {label} {
   foreach corner $::env(CORNERS) {
     eco_say [format "%-8s %-5s setup %7.1f ps  hold %7.1f ps" $label $corner \
@@ -169,6 +182,16 @@ if {![env_var_exists_and_non_empty ECO_REPAIR_DESIGN] || $::env(ECO_REPAIR_DESIG
 
 # repair setup and hold with margins
 log_cmd repair_timing -setup -setup_margin $setup_margin {*}$setup_options -verbose
+# With ECO_RECOVER_AREA set to a percentage, size down cells on that share
+# of the paths with slack above the setup margin, on the routed
+# parasitics, ahead of hold repair (a trial switch, SLICE_ECO_RECOVER_AREA).
+if {[env_var_exists_and_non_empty ECO_RECOVER_AREA] && $::env(ECO_RECOVER_AREA) > 0} {
+  set area_before [eco_cell_area]
+  log_cmd repair_timing -recover_power $::env(ECO_RECOVER_AREA) -setup_margin $setup_margin -verbose
+  eco_say [format "recovered %.1f um2 of standard cells (%.1f to %.1f)" \
+    [expr {$area_before - [eco_cell_area]}] $area_before [eco_cell_area]]
+  eco_timing recovered
+}
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 eco_timing repaired
 foreach net $held_nets {
