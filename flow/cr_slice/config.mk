@@ -81,6 +81,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cr_slice/post_cts.tcl
 # order the scan chains by clock leaf after the tree
 export CR_SCAN_LEAF_ORDER ?= 1
 export HOLD_SLACK_MARGIN = 10
+# Global route's hold repair margin, where set (flow/cr_slice/pre_grt.tcl);
+# empty: HOLD_SLACK_MARGIN. The ECO repairs hold again on the routed
+# parasitics with its own 10 ps (flow/eco.mk). A trial switch, off.
+export CR_GRT_HOLD_MARGIN ?=
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cr_slice/pre_grt.tcl
 
 # Repair with margins, since routing cost the first routed slice 31 ps of
 # setup and left slews up to 395 ps against the 320 ps limit at SS
