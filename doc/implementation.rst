@@ -156,12 +156,15 @@ routed again it widened the registers' spread at SS from 35.2 to 43.9 ps in
 run ``trial-flow-1``. Routed, the tree gives
 241.7 ps mean insertion and 22.4 ps skew over the 1,799 ``clk`` flops at SS
 (``measure_targets.tcl`` on the SPEF, run ``trial-spine-1``), 240.7 ps and
-32.3 ps in ``release-4`` and 258.5 ps and 30.2 ps in ``trial-fix-1``, against
-320.0 ps and 94.6 ps for release-3's tree from the tree builder. The two
-runs built the same tree cell for cell; in trial-fix-1 the root's 100 um
-net to the spine routed slower and put every register about 19 ps later.
-The port registers (the ``bc_*`` capture registers and the ``col_*``
-column registers) lie 26.8 ps apart at SS in release-4, not within the
+32.3 ps in ``release-4``, and 258.5 ps and 30.2 ps in ``trial-fix-1`` and
+in the release run ``release-5``, which built trial-fix-1's slice cell for
+cell, against 320.0 ps and 94.6 ps for release-3's tree from the tree
+builder. Release-4 and release-5 built the same tree cell for cell; in
+release-5 the root's 100 um net to the spine routed slower and put every
+register about 19 ps later. The port registers (the ``bc_*`` capture
+registers and the ``col_*`` column registers) lie 26.8 ps apart at SS in
+release-4 and the ``bc_*`` capture registers 24.3 ps apart in release-5
+(265.0 to 289.3 ps, ``scripts/slice_capture_clocks.tcl``), not within the
 plan's 10 ps. The widest part of that is the 208 column registers behind
 the clock gates (250.6 to 271.9 ps at SS in ``trial-flow-1``): a trim of
 the buffer leaves alone on the routed parasitics moved them later through
@@ -177,8 +180,9 @@ write paths into the macros pay from their setup margin, and their input
 hold is +8.6 ps or more at FF in func mode and +50.5 ps in mbist mode. The
 offset follows the register tree's routing: 8 ps before to 7 ps after the
 mean at FF in ``release-4`` (149.0 to 164.3 ps against 157.0), 11 to 27 ps
-before it in ``trial-fix-1``; both passed sign-off's macros check, with
-hold +7.8 ps (release-4) and +10.2 ps (trial-fix-1) at FF.
+before it in ``trial-fix-1`` and ``release-5``; each passed sign-off's
+macros check, with hold +7.8 ps (release-4) and +10.2 ps (release-5) at
+FF.
 
 ``ring_clk`` is built by the tree builder. Its leaves can span the block,
 so the sinks of a leaf that lie more than 30 um from its driver are cut at
@@ -188,7 +192,7 @@ again (``flow/lib/clock_leaves.tcl``). In release-4 all far sinks of a
 leaf still shared one buffer, at (26.8, 75.9) um, between a register at
 y = 3.5 um and three at y = 95 um, and that register's clock slew was
 70 ps at TT against sign-off's 60; with the groups it has a buffer of its
-own (``trial-fix-1``, clocks check 24 of 24).
+own (``trial-fix-1`` and ``release-5``, clocks check 24 of 24).
 
 Top clock tree
 ~~~~~~~~~~~~~~
