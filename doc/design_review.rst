@@ -196,7 +196,9 @@ Clock structure review
        order).
      - ``release-3 clocks and area`` and ``trial-spine-2`` (runs/README.rst);
        ``release-4``: 0.68 points of growth after placement (2.22 in
-       release-3), 166 hold buffers, 56.96%
+       release-3), 166 hold buffers, 56.96%; ``release-5``: 0.75 points,
+       342 hold buffers, 57.03% (missed by 0.03 points);
+       ``trial-grt-hold-1``: 56.94%, signed off, not in a release
    * - DR-15
      - Capture registers balanced with the column registers 45 ps later
        meet every slice figure, yet the top's ``act_*`` registers and the
@@ -207,8 +209,11 @@ Clock structure review
        groups.
      - ``trial-spine-1`` (capture registers 25.2 ps apart at SS);
        ``release-4`` (26.8 ps at SS) and ``trial-trim-1`` (a leaf trim on
-       the routed parasitics, rejected: 34.4 ps); flat timing not yet run
-       on the new slice
+       the routed parasitics, rejected: 34.4 ps); ``release-5``: capture
+       registers 24.3 ps apart at SS, and flat, the port registers of both
+       levels within 45.4 ps (SS) and 49.0 ps (FF) of their mean against
+       45.5, the top's final balance on routed parasitics not made:
+       missed
    * - DR-16
      - The hop's launch and capture clocks share no path, so 5% OCV adds
        about 20 ps to every ``bc_*`` hold check.
@@ -218,10 +223,12 @@ Clock structure review
        ``bc_*`` minimum of 40 ps moves the hop's hold buffers to the top.
      - ``top-slices-1`` and ``top-slices-2`` (tree stage only; the stage-2
        registers 15 to 28 ps after the slices' registers, and the window's
-       bound 33.8 ps at SS and 20.3 ps at FF on the estimate); in
-       ``release-4``, without the matched branches, the top's tree repair
-       put 4,700 hold buffers in, about 1,950 of them on the broadcast
-       nets; flat hold at FF not yet run
+       bound 33.8 ps at SS and 20.3 ps at FF on the estimate);
+       ``top-slices-3`` (routed from that global route: stopped in
+       detailed route at 8,875 violations); ``release-5``, without the
+       matched branches: hop pairs 20.9 to 78.5 ps at SS and 46.5 to
+       78.4 ps at FF, flat hop hold +1.4 ps at FF, 3,874 + 2,944 + 1,105
+       hold buffers at the top: missed
    * - DR-17
      - A macro clock pin late in the window would need 45 ps more data
        delay on its inputs.
@@ -229,7 +236,8 @@ Clock structure review
      - The macros keep their early branch, with the offset stated.
      - ``trial-spine-1`` (``scripts/macro_input_hold.tcl``: 6 to 25 ps early
        at FF, input hold +8.6 ps or more); no hold buffer drives a macro in
-       release-3
+       release-3; ``release-5``: the macros 37 to 54 ps before the
+       registers' mean at SS, sign-off's macros check passes
    * - DR-18
      - Slice views that carry the 5% derates while the top derates the
        slice instances too count the derate twice.
@@ -237,6 +245,10 @@ Clock structure review
      - The derate is counted once on the slice's arcs, and the integration
        notes say how.
      - not yet done for the flow: its views carry no derates, and the
-       hand-off views do; ``make handoff-check`` on release-4's layouts
-       (run after ``release-4``) finds the hand-off views at most 1.0 ps
-       optimistic on the hop holds, at the limit
+       hand-off views do. ``make handoff-check`` finds the hand-off views
+       at most 1.0 ps optimistic on the hop holds on release-4's layouts
+       and at most 0.5 ps on release-5's (each run after the release
+       run), and on release-5's they read the worst hop hold at FF at
+       +1.0 ps against flat timing's +1.4 ps; the top's sign-off in
+       ``release-5``, through the flow's views, reads every hold at
+       +10.5 ps or more: open

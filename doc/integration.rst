@@ -234,9 +234,9 @@ pin at the slice's flip-flops, to which ``flow/cr_top/clock_balance.tcl``
 balances the top's register trees after the tree is built
 (:doc:`implementation`, section Clocks).
 
-The table gives the clock arrival at the port registers, from the clock pin.
-Balance the tile's registers that exchange data with ``act_*`` and ``col_*``
-to the mean arrival of ``clk``, because the port budgets count from it. A tile
+The port budgets count from the mean clock arrival at the port registers.
+Balance the tile's registers that exchange data with ``act_*`` and
+``col_*`` to the mean arrival of ``clk``, from the clock pin. A tile
 register that is clocked earlier or later takes the difference out of the
 budget.
 
@@ -248,45 +248,34 @@ budget.
      - SS (ps)
      - FF (ps)
      - Run
-   * - ``act_*`` registers of ``cr_top``, mean (range)
-     - 535.9 (528.4 to 548.7)
-     - 284.8 (279.3 to 295.4)
-     - ``release-3``, ``make check-timing``
-   * - ``col_*`` registers of ``u_slice0`` to ``u_slice3``, mean of each
-     - 565.7, 569.1, 592.9, 594.6
-     - 323.3, 325.4, 341.4, 342.2
-     - ``release-3``, ``make check-timing``
-   * - ``act_*`` and ``col_*`` registers together, mean (spread about it)
-     - 562.9 (41.4)
-     - 314.0 (34.9)
-     - ``release-3``, ``make check-timing``
+   * - ``act_*`` and ``col_*`` registers of both levels together, mean (spread about it)
+     - 547.6 (45.4)
+     - 314.1 (49.0)
+     - ``release-5``, ``make check-timing``
+   * - ``cr_top``'s own 575 ``clk`` port registers, mean (spread about it)
+     - 522.2 (25.2)
+     - 279.6 (20.6)
+     - ``release-5``, sign-off's clocks check
+   * - each slice's 974 ``clk`` port registers from its own pin, mean (spread about it)
+     - 258.5 (14.4)
+     - 160.0 (6.3)
+     - ``release-5``, the slice's sign-off
 
 The spread of the port registers about their mean may be at most 45.5 ps on
-``clk`` (5% of the period) and 250 ps on ``ring_clk``. In release-3 the
-spread is 41.4 ps at SS and 34.9 ps at FF, within the limit. The slices
-still arrive after the top's registers, the east pair (``u_slice2``,
-``u_slice3``) about 25 ps after the west pair: the top's tree was balanced
-on the placement's estimate, which under-rates the long routed branches to
-the slices (README, Open items). Sign-off's clocks check holds each
-level's own port registers to the limit, and both pass (the top's within
-19.1 ps at SS). Flat timing was not run at TT.
-Over all 6,116 flops of the top, the ``clk`` insertion at SS is 581.4 ps on
-average (555.8 to 637.7 ps) with 81.9 ps of skew, and over the slice's
-1,799 flops 320.0 ps with 94.6 ps of skew (release-3;
-``scripts/measure_targets.tcl`` on the SPEF, as corrected at 274942a: the
-371.1 ps given before came from a placement estimate that gave the clock
-nets no wires). Sign-off limits the slew at every clock pin to 60 ps at
-TT, and both levels meet it.
-
-The slice that the flow builds since release 1.1 has its own tree (README,
-Toward release 1.2). In ``release-4`` its views give 248.9 ps at SS and
-151.8 ps at FF from the ``clk`` pin to its flip-flops (295.6 and 173.5 ps
-in release-3), and ``measure_targets.tcl`` reads 240.7 ps mean insertion
-with 32.3 ps of skew. Flat timing of release-4's two levels on the flow's
-own extraction (``make check-timing-flow``) puts the port registers within
-44.9 ps of their mean at SS and 45.3 ps at FF, and the hop pairs 15.4 to
-76.4 ps apart at SS and 30.9 to 73.3 ps at FF; release-4's slice is not
-signed off, and these are not release figures.
+``clk`` (5% of the period) and 250 ps on ``ring_clk``. In release-5 it is
+45.4 ps at SS and 49.0 ps at FF, so the FF figure misses the limit: the
+slices' registers arrive after the top's, and the top's tree was balanced
+at SS on the placement's estimate (README, Open items). Each level's own
+port registers are within the limit at both corners (sign-off's clocks
+check). Flat timing was not run at TT. Over all 6,116 flops of the top,
+the ``clk`` insertion at SS is 522.2 ps on average (499.4 to 547.4 ps)
+with 48.0 ps of skew, and over the slice's 1,799 flops 258.5 ps with
+30.2 ps of skew (release-5, ``scripts/measure_targets.tcl`` on the SPEF;
+release-3: 581.4 and 81.9 ps at the top, 320.0 and 94.6 ps in the slice).
+The slice's views give 267.8 ps at SS from the ``clk`` pin to its
+flip-flops (``cr_slice_slow.insertion``; 295.6 ps in release-3). Sign-off
+limits the slew at every clock pin to 60 ps at TT, and both levels meet it
+(37.6 ps at the top, 49.2 ps in the slice).
 
 The plan holds the stage-2 registers under each slice and the slice
 registers that they launch into within 30 ps of each other, so that the
@@ -295,7 +284,7 @@ Flat timing measures each launch and capture pair of the hop; this release
 misses that figure (README, Open items). A tile that clocks the slices'
 ``bc_*`` drivers itself must launch no earlier than 10 ps after the slice's
 port registers: the slice's budget gives ``bc_*`` a minimum input delay of
-40 ps from its mean arrival, so the slice carries no hold buffers on those
+40 ps from its mean arrival, so the slice carries few hold buffers on those
 inputs and the hop's hold is closed in the stage-2 rows.
 
 .. list-table::
@@ -303,33 +292,34 @@ inputs and the hop's hold is closed in the stage-2 rows.
    :widths: 22 26 26 26
 
    * - Hop into
-     - Stage-2 registers, SS (ps)
-     - Slice capture registers, SS (ps)
+     - Stage-2 registers, SS / FF (ps)
+     - Slice capture registers, SS / FF (ps)
      - Pairs' skew, SS / FF (ps)
    * - ``u_slice0``
-     - 532.9 to 550.8
-     - 561.2 to 619.3
-     - 12.4 to 80.9 / 26.1 to 77.6
+     - 523.1 to 537.1 / 280.0 to 288.9
+     - 556.6 to 579.4 / 334.9 to 345.8
+     - 20.9 to 52.8 / 49.1 to 63.4
    * - ``u_slice1``
-     - 539.0 to 548.4
-     - 564.6 to 622.7
-     - 19.0 to 81.8 / 29.5 to 79.8
+     - 519.3 to 528.3 / 275.2 to 282.7
+     - 563.3 to 586.1 / 339.4 to 350.4
+     - 39.5 to 64.8 / 58.6 to 73.1
    * - ``u_slice2``
-     - 542.9 to 568.2
-     - 588.3 to 646.4
-     - 29.8 to 97.5 / 36.9 to 87.4
+     - 510.7 to 520.9 / 272.9 to 282.1
+     - 568.4 to 591.2 / 342.5 to 353.5
+     - 50.5 to 78.5 / 60.8 to 78.4
    * - ``u_slice3``
-     - 551.9 to 562.6
-     - 590.1 to 648.2
-     - 27.5 to 95.1 / 34.6 to 87.4
+     - 522.0 to 531.2 / 276.8 to 286.0
+     - 556.1 to 578.8 / 331.6 to 342.6
+     - 30.0 to 54.3 / 46.5 to 62.7
 
-All figures of this table are from ``make check-timing`` at the commit of
-this document on release-3's sign-off netlists and parasitics, in func
-mode; mbist reads the same, and shift, which traces fewer pairs, the same
-ranges. ``ring_clk`` reaches the top's 133
-registers at 495.2 to 503.4 ps at SS and each slice's 101 registers at a
-mean of 569.7 to 576.2 ps (548.7 to 644.4 ps), well inside the 250 ps that
-the ring's port budgets allow a port register.
+All figures of this table are from ``make check-timing`` in ``release-5``
+on its sign-off netlists and parasitics, in func mode; mbist reads the
+same, and shift, which traces fewer pairs, the same ranges or narrower.
+The worst flat hold, +1.4 ps at FF, is on one of these hops
+(``u_slice2/drain_valid_q``). The top's ``ring_clk`` registers were
+balanced to the slices' ring registers on the placement's estimate (4.8 ps
+apart there); the routed offset was not read in release-5, and flat hold
+is met on the ring paths at FF, within the worst of +1.4 ps.
 
 Resets and modes
 ----------------
@@ -458,13 +448,13 @@ network up to the pads is not part of it.
    * - ``cr_slice``
      - 0.5%
      - 0.31% (2.2 mV)
-     - 0.32% (2.3 mV)
-     - ``release-2``, sign-off ir check
+     - 0.31% (2.2 mV)
+     - ``release-5``, sign-off ir check (release-2: 0.31% and 0.32%)
    * - ``cr_top``
      - 2.5%
-     - 1.52% (10.6 mV, in ``u_slice1``)
-     - 1.50% (10.5 mV, in ``u_slice3``)
-     - ``release-2``, ``top-balance-1``, sign-off ir check
+     - 1.50% (10.5 mV, in ``u_slice1``)
+     - 1.48% (10.4 mV, in ``u_slice3``)
+     - ``release-5``, sign-off ir check (release-2 and top-balance-1: 1.52% and 1.50%)
 
 Memory BIST
 -----------
@@ -534,9 +524,10 @@ shift mode. The scan shift simulation (``scripts/scan_shift_sim.sh``, which
 ``make signoff`` runs on the final databases) shifts a pattern through every
 chain of a routed netlist in Icarus and compares it at ``scan_out``. It
 passed on the top's 24 chains and the slice's 12 in ``release-2``,
-``top-balance-1`` and ``release-3``. ``make check-scan-flat`` shifts all 72
-chains of the flat netlist through the top's scan ports (13,845 flops,
-passed in ``top-balance-1`` and ``release-3``).
+``top-balance-1``, ``release-3`` and ``release-5``. ``make check-scan-flat``
+shifts all 72 chains of the flat netlist through the top's scan ports
+(13,845 flops, passed in ``top-balance-1``, ``release-3`` and
+``release-5``).
 
 Hand-off views
 --------------
@@ -574,26 +565,37 @@ Each input pin of both levels' Liberty views carries the kit's 320 ps
 limit on a cell input, which ``write_timing_model`` drops; keep the slew
 at every pin under it. With that limit in the slice's flow views, the top's
 repair buffers its nets to the slices: the largest slew at a slice pin is
-261 ps at SS (``scan_en``, top-balance-1 and release-3,
-``build/handoff_work/cr_top/slice_slews_SS.txt``), where release-2's top,
-built on views without it, gave ``scan_in[11]`` 1,261 ps.
+150.5 ps (``scan_in[8]``, release-5, ``make handoff``; 261 ps at SS on
+``scan_en`` in release-3, ``build/handoff_work/cr_top/slice_slews_SS.txt``),
+where release-2's top, built on views without it, gave ``scan_in[11]``
+1,261 ps.
 
 ``make handoff-check`` reads the views back. The LEF pins of both levels
 match their final DEF (names, layers, sides and order). The top timed with
 the slice's Liberty is compared with flat timing on the broadcast hops into
 each slice, where the view may show at most 1.0 ps more slack than flat
-timing. In top-balance-1 and release-3 all 16 hop checks pass, with the
-view 2.9 to 11.4 ps pessimistic (after release-2, setup at FF into ``u_slice1`` had read 1.3
-ps optimistic). The report is ``build/handoff/cr_top_model_timing.txt``.
-The worst slacks of the two differ more where the port budgets count: flat
-timing counts the slices' registers into their mean clock arrival and the
-model cannot.
+timing. On release-5's layouts (run in its clone after the run, 1,010 s)
+all 16 hop checks pass: the view reads the hop holds at most 0.5 ps better
+than flat timing (+88.8 against +88.3 ps into ``u_slice1`` at SS) and the
+setups 14.3 to 18.3 ps worse; the worst hop hold at FF is +1.0 ps on the
+view and +1.4 ps flat (``u_slice2``). The report is
+``build/handoff/cr_top_model_timing.txt``. The worst slacks of the two
+differ more where the port budgets count: flat timing counts the slices'
+registers into their mean clock arrival and the model cannot.
+
+The views that the flow itself uses to build and sign off the top
+(``make slice-views``) are not the hand-off views: they carry the kit's
+320 ps limit on each input pin but neither the SDC's derates nor the top's
+pin slews on their setup and hold arcs (DR-18 in :doc:`design_review`). The
+top's sign-off in release-5 reads every hold at +10.5 ps or more through
+them, where the hand-off views and flat timing read the worst hop hold at
++1.0 and +1.4 ps. Integrate with the hand-off views.
 
 Sign-off status
 ---------------
 
-Both levels are signed off, from the release run ``release-3``: a clean
-``make signoff`` at ff356e1 that rebuilt both levels from the RTL with
+Both levels are signed off from the release run ``release-5``: a clean
+``make signoff`` at afceca3 that rebuilt both levels from the RTL with
 their post-route ECOs. ``runs/README.rst`` records each run.
 
 .. list-table::
@@ -605,14 +607,16 @@ their post-route ECOs. ``runs/README.rst`` records each run.
      - Checks passed
      - Open
    * - ``cr_slice``
-     - ``release-3``
+     - ``release-5``
      - SIGNOFF PASS, and PASS with ``--release``
      - 29
      - none
    * - ``cr_top``
-     - ``release-3``
-     - SIGNOFF PASS, and PASS with ``--release``
-     - 30
+     - ``release-5``
+     - SIGNOFF OPEN in the run (the record's cell area, on the pending
+       list); after the area figures were renewed with ``--record``,
+       ``SIGNOFF PASS cr_top`` with 30 checks with ``--release``
+     - 29, then 30
      - none
 
 ``signoff/pending`` is empty.
@@ -627,28 +631,27 @@ sign-off run sees whole.
    * - Mode
      - Setup at SS (ps)
      - Hold at FF (ps)
-     - ``bc_*`` hops, hold at FF (ps)
+     - ``bc_*`` hops, setup at SS / hold at FF (ps)
      - Port registers' spread, SS / FF (ps)
    * - func
-     - +9.2 (``u_lane_pack`` into ``u_bcast/u_launch``)
-     - +5.3 (``u_slice2/lane_data_q[203]``)
-     - +6.2, +9.8, +5.3 and +6.1 into ``u_slice0`` to ``u_slice3``
-     - 41.4 / 34.9 (limit 45.5)
+     - +12.2 (``u_slice2``, ``nxt_lane`` into column 9's ``assembly_cur``)
+     - +1.4 (``u_slice2/drain_valid_q``)
+     - +79.6 or more / +4.0, +4.9, +1.4 and +6.5 into ``u_slice0`` to ``u_slice3``
+     - 45.4 / 49.0 (limit 45.5: fails at FF)
    * - mbist
-     - +9.2
-     - +5.3
+     - +13.1
+     - +1.4
      - as in func
-     - 41.4 / 34.9
+     - 45.4 / 49.0 (fails at FF)
    * - shift
-     - +108.8 (into ``u_slice3``'s ring-reset synchronizer)
-     - +5.3
+     - +39.0 (into ``u_slice3``'s ring-reset synchronizer)
+     - +39.6
      - as in func
      - not judged (limit 500)
 
-All figures in this table are from ``release-3``. Setup, hold, the hops and
-the port registers pass in every run; since the commit of this document,
-each run also judges the hop's clock skew (above), and every run fails on
-it.
+All figures in this table are from ``release-5``. Setup and hold pass in
+every mode; the port registers fail at FF in func and mbist, and the hop's
+clock skew (above) fails in every mode, so ``make check-timing`` fails.
 
 The following were not run or not checked:
 

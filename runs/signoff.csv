@@ -16,7 +16,7 @@ cr_slice,timed_endpoints,13174
 cr_slice,wire_length_um,233349
 cr_top,bench_drain_bytes_per_cycle,64
 cr_top,bench_mbist_cycles,5382
-cr_top,cell_area_um2,5500.77
+cr_top,cell_area_um2,5867.59
 cr_top,core_area_um2,87941
 cr_top,die_area_um2,88278.9
 cr_top,excepted_endpoints,358

@@ -10,84 +10,102 @@ staging macros) placed four times under a top level (`cr_top`, scheduler, line
 buffer of 8 macros, broadcast, MBIST), 40 SRAMs in all, with memory BIST and
 scan.
 
-![cr_top placed and routed, with its four slices above and the two line-buffer macro groups below (M6 and above left out; run release-3)](runs/img/cr_top_final.png)
+![cr_top placed and routed, with its four slices above and the two line-buffer macro groups below (M6 and above left out; run release-5)](runs/img/cr_top_final.png)
 
-## Toward release 1.2
+## Release 1.2
 
-This commit is not a release. Release 1.1 (below) is commit `c6f8593`, and
-its layouts and figures are those of the release run `release-3`. The
-release run for 1.2, `release-4` (`make signoff` from a clean clone at
-`639caa4`), did not sign the slice off, so 1.2 is not released; the
-commits after it put right the two causes, and the slice flow as committed
-now passes every sign-off check but the record in a trial from release-4's
-placement (`trial-fix-1`). What changed since 1.1 and what the runs
-reached (`runs/README.rst`):
+Release 1.2 is the layouts and figures of the release run `release-5`:
+`make signoff JOBS=8` from a new clone at `afceca3` with `build/` empty,
+started at 05:31 UTC on 2026-12-27 and ended at 10:21 (17,357 s, 4 h
+49 min; make's status 2). It rebuilt both levels from the RTL to GDS with their
+post-route ECOs, signed each off and ran the project's checks
+(`runs/README.rst`, `runs/logs/release-5.txt`). The commits after
+`afceca3` add two switches that are off in the flow
+(`SLICE_ECO_RECOVER_AREA`, `CR_GRT_HOLD_MARGIN`), records and documents;
+with the switches off they change no flow stage's result (the slice flow
+with `CR_GRT_HOLD_MARGIN` empty was not rerun end to end). The release is
+a timing and area release of released function: the RTL freeze of 1.1
+stands and no RTL changed.
 
-- **The slice's `clk` tree** is the flow's own (`flow/lib/clock_tree.tcl`):
-  a root beside the pin, a spine in the macro row's channel, band trunks,
-  mids and leaves of at most 20 registers, the clock gates at the centre of
-  their registers in a leaf's or a mid's place, and the drivers sized level
-  by level so that each group comes to the mean at SS and FF together.
-  In release-4 it reads 240.7 ps mean insertion and 32.3 ps skew
-  (`measure_targets.tcl` on the SPEF) against release-3's 320.0 and
-  94.6 ps; in trial-fix-1, 258.5 and 30.2 ps (the plan: under 250 and
-  under 50).
-- **The slice's area**: the broadcast inputs' minimum of 40 ps, chains
-  ordered by clock leaf and a slew margin of 15% bring the growth after
-  placement from 2.22 points (release-3) to 0.68 points: 56.96% in
-  release-4, with 166 hold buffers against 1,501. In trial-fix-1 the
-  `lane_data_q` registers' hold at global route fell just inside the
-  flow's 10 ps margin, its repair added 249 hold buffers on
-  `bc_lane_data`, and the utilization is 57.03% against the target of at
-  most 57%.
-- **Release-4's slice sign-off** failed on setup (-16.4 ps at SS on the
-  lane select into column 5's assembly), on one `ring_clk` clock pin's
-  slew (70 ps at TT against 60) and on the record (the smaller area). The
-  ECO's slew repair had put a BUFx2 on a 32 fF net whose parasitics the
-  ECO could not see (its nets come from a SPEF alone); the slice's ECO no
-  longer runs it (`SLICE_ECO_REPAIR_DESIGN = 0`; on release-4's own 6_final
-  the ECO then reads +10.8 ps, `trial-eco-3`). A `ring_clk` split buffer
-  stood between far sinks 90 um apart; far sinks are now grouped and each
-  group gets its own buffer. **trial-fix-1** (the committed slice flow from
-  release-4's placement): 28 sign-off checks pass, setup +11.2 ps at SS,
-  hold +10.2 ps at FF, clocks 24 of 24; only the record failed, and a
-  second run with `--record` renewed the slice's figures in
-  `runs/signoff.csv` and read `SIGNOFF PASS cr_slice` (a trial's layout,
-  not a release run's).
-- **The top** in release-4 is built on release-4's slice with the
-  register tree balanced to the slices (the matched slice branches are a
-  trial switch, `CR_SLICE_CLOCKS`, off). Its tree repair put in 4,700 hold
-  buffers and global route's 2,627 (1,569 and 624 in release-3), about
-  1,950 of the first on the broadcast nets, where the slice's 40 ps
-  minimum now asks the top for the hop's hold. Its sign-off passes all of
-  the top's own checks (setup +6.0 ps at SS, hold +12.0 ps at FF, port
-  skew 25.0 ps, drop 1.50%) and fails `levels` (the slice) and `record`
-  (cell area 5,849.7 um2 against 5,500.8). Flat timing (`make
-  check-timing` in the run): setup -16.4 ps (the slice's path), hold +3.7 ps at FF on a
-  broadcast hop (+5.3 ps in release-3), port registers within 45.3 ps
-  against 45.5, hop pairs 15.4 to 76.4 ps at SS and 30.9 to 73.3 ps at FF.
-  `top-slices-2` (matched branches, tree stage): the stage-2 registers
-  come 15 to 28 ps after the slices' registers, the hop window's bound on
-  the estimate is 33.8 ps at SS and 20.3 ps at FF (release-4's top: 41.3
-  and 51.9 ps), and the tree repair still put in 4,239 hold buffers.
-- **Release-4's project checks**: the four-state reset, the scan shift of
-  12, 24 and all 72 flat chains and both levels' targets pass;
-  `make check-timing` fails (the slice's -16.4 ps and the hop window);
-  `make check-gate-mbist` stopped in its build, since it modelled only
-  ICGx1 and the slice's tree sizes its clock gates; the check now wraps
-  each clock gate cell on the ICGx1 model, and so it passed on release-4's
-  sign-off netlists (all 40 macros tested and clean in 5,382 cycles, both
-  forced faults flagged). `make signoff` ended with make's error status
-  after 4 h 38 min.
-- **Not reached**: the port registers within 10 ps (26.8 ps at SS in
-  release-4, three attempts: the balance on the estimate, the ECO's second
-  balance, and a leaf trim on the routed parasitics, `trial-trim-1`), the
-  top's final balance on routed parasitics, slice views with the top's pin
-  slews and the derate counted once for the flow (DR-18), and a
-  signed-off release run. `make handoff-check`, run in release-4's clone
-  after the run, passes: the slice's views read the hop holds at most
-  1.0 ps better than flat timing (the limit) and the setups 8.7 to 17.2 ps
-  worse.
+- **`cr_slice` is signed off**: `SIGNOFF PASS cr_slice`, 29 checks, and
+  `SIGNOFF PASS` with `--release`: setup +11.2 ps at SS, hold +10.2 ps at
+  FF, static drop 0.31%, 64.0 mW.
+- **`cr_top` is signed off after its record was renewed.** In the run it
+  read `SIGNOFF OPEN cr_top`: 29 checks passed, and the record was open on
+  the pending row for the cell area (5,867.6 um2 against the 5,500.8 of
+  the last record), since the top now carries the broadcast hop's hold
+  buffers that the slice's 40 ps `bc_*` minimum leaves to it (the four
+  slices together are 706.8 um2 smaller). The top's area figures were
+  renewed (`signoff run --only placement --record`) and the pending row
+  removed; `signoff run --release` on the same layout then read
+  `SIGNOFF PASS cr_top` with 30 checks. Setup +7.5 ps at SS (a slice's
+  scan output into `scan_out[42]`, a port budget; +14.8 ps register to register), hold
+  +10.5 ps at FF, port registers within 25.2 ps of their mean at SS
+  (limit 45.45 ps), clock slew 37.6 ps at TT, static drop 1.50%, 335.5 mW.
+- **Flat timing of both levels** (`make check-timing`, sign-off's
+  netlists and parasitics) meets setup in every mode (+12.2 ps at SS in
+  func) and hold (+1.4 ps at FF, `u_slice2/drain_valid_q`, a broadcast
+  hop: below release 1.1's +5.3 ps, see below), and fails the broadcast
+  hop's window in every mode (pairs 20.9 to 78.5 ps apart at SS and 46.5
+  to 78.4 ps at FF, limit 30) and the port registers at FF (within
+  49.0 ps of their mean against 45.5; 45.4 ps at SS).
+- **The project's checks in the run**: the four-state reset, the scan
+  shift of each level's chains (12 and 24) and of all 72 chains of the
+  flat routed netlist, and the top's targets pass; the gate-level MBIST
+  of the flat routed netlist passes (all 40 macros tested and clean in
+  5,382 cycles, both forced faults flagged on their own macros); the
+  slice's targets fail on the utilization, 57.03% against at most 57%
+  (the `clk` insertion 258.5 ps, 30.2 ps of skew; SLVT 0% at both
+  levels; channels 10.08 um). `make signoff` therefore ends with make's
+  error status: the slice's utilization and flat timing's hop window and
+  port registers.
+- **`make handoff-check`**, run in the clone after the run (1,010 s),
+  passes: the LEF pins of both levels match their final DEFs, and on the
+  16 hop checks the top timed with the slice's hand-off view reads hold
+  at most 0.5 ps better than flat timing (limit 1.0) and setup 14.3 to
+  18.3 ps worse.
+
+Release 1.2's own targets (the plan's clock structure and the slice's
+area), against `release-5`:
+
+| Target | Required | release-5 | |
+|---|---|---|---|
+| Slice `clk` insertion at SS | under 250 ps mean | 258.5 ps (`measure_targets.tcl` on the SPEF); release-4 built the same tree at 240.7 ps, and the root's 100 um net to the spine routed slower here | **missed** |
+| Slice `clk` skew at SS | under 50 ps over the flops | 30.2 ps over 1,799 flops | met |
+| Port registers (`bc_*` capture and `col_*`) | within 10 ps of one another at SS and FF | `bc_*` capture registers 265.0 to 289.3 ps at SS (24.3 ps, `slice_capture_clocks.tcl`); flat, the slices' and the top's port registers within 45.4 ps (SS) and 49.0 ps (FF) of their mean | **missed** (three attempts) |
+| Clock gates | at the centre of their registers, subtrees balanced to the free registers | the gates stand in a leaf's or a mid's place at their registers' centre; gated sinks 271.6 to 289.3 ps at SS against the free north band's 263.3 to 289.3 ps (`clock_tree_report.tcl`) | met |
+| Macro branch | early, with its offset stated | the eight macros at 224.7 to 242.4 ps at SS, 37 to 54 ps before the registers' mean of 279.1 ps; input hold passes sign-off's macros check | met |
+| Lane select into the column assembly | fixed at its cause | -32.9 ps at SS at 6_final (launch register 45.6 ps after its capture register); the ECO's sizing closes it: +12.2 ps in the ECO, +11.2 ps at sign-off | met by sizing |
+| Slice utilization | at most 57% (`measure_targets.tcl`), die at most 11,500 um2 | **57.03%**; die 11,484 um2; `trial-grt-hold-1` (not in the release) 56.94% and signed off | **missed** by 0.03 points |
+| Top `clk` to the slices | one matched structure, stage-2 registers on each slice's last buffer | not in the release: the matched branches are a trial switch (`CR_SLICE_CLOCKS`, off); `top-slices-3` did not route | **missed** |
+| Broadcast hop window | under 30 ps on every pair, at SS and FF, every mode | pairs 20.9 to 78.5 ps apart at SS and 46.5 to 78.4 ps at FF in func and mbist; on every pair the stage-2 register is clocked before the slice's capture register | **missed** (three attempts) |
+| Top's final balance | on routed parasitics in the ECO | not made; the balance is on the placement's estimate | **missed** |
+| Views | flow and hand-off views with the top's pin slews and the derate counted once | hand-off views yes; the flow's views carry neither (DR-18) | **partly** |
+| `ring_clk` | ring hold at FF met | flat hold at FF is met on every path, ring paths included (worst +1.4 ps, a broadcast hop); the top's `ring_clk` registers were balanced to the slices' on the placement's estimate (4.8 ps apart there, `clock_balance`), and the routed offset was not read | met |
+
+Before and after, release 1.1 (`release-3`) against release 1.2
+(`release-5`):
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Slice `clk` insertion, skew at SS (`measure_targets.tcl`, SPEF) | 320.0 ps, 94.6 ps | 258.5 ps, 30.2 ps |
+| Slice `clk` flops at SS / FF | 284.5 to 386.1 / 157.3 to 224.3 ps | 263.3 to 297.2 / 165.0 to 184.5 ps |
+| Slice `bc_*` capture registers at SS | 58 ps spread (flat) | 24.3 ps (265.0 to 289.3, the slice alone) |
+| Port registers about their mean, flat, SS / FF | 41.4 / 34.9 ps | 45.4 / 49.0 ps (limit 45.5) |
+| Hop pairs' skew, flat, SS / FF | 12.4 to 97.5 / 26.1 to 87.4 ps | 20.9 to 78.5 / 46.5 to 78.4 ps |
+| Slice hold buffers | 1,501 | 342 |
+| Top hold buffers (tree repair, global route, ECO) | 1,569, 624, 189 | 3,874, 2,944, 1,105 |
+| Slice growth from `3_place` to `6_eco` | 234.6 um2, 2.22 points | 79.8 um2, 0.75 points |
+| of it: hold buffers | 109.5 um2 | 24.9 um2 |
+| of it: clock buffers and dummy loads | 76.5 um2 | 30.4 um2 |
+| of it: slew, capacitance and length repair | 36.6 um2 | 15.2 um2 |
+| of it: setup repair and upsizing | 12.1 um2 | 9.5 um2 |
+| Slice utilization | 58.70% | 57.03% |
+| Slice cell area (sign-off) | 3,144.5 um2 | 2,967.8 um2 |
+| Top cell area (sign-off) | 5,476.8 um2 | 5,867.6 um2 |
+| Flat setup at SS / hold at FF | +9.2 / +5.3 ps | +12.2 / +1.4 ps |
+| Static drop, slice / top | 0.32% / 1.52% | 0.31% / 1.50% |
+| SLVT share, channels, MBIST cycles, drain, chains | 0%, 10.08 um, 5,382, 64 bytes, 72 of at most 266 | 0%, 10.08 um, 5,382, 64 bytes, 72 of at most 266 |
 
 ## Release 1.1
 
@@ -104,7 +122,7 @@ hop's clock skew) and a what-if option to it,
 a probe of the slice's clock arrival, two switches of the slice's clock
 tree that are off in the flow (runs `trial-gates-1`, `trial-tree-1`), a
 shared procedure moved without a change of behaviour, and records.
-`make check-timing` was run again with this commit's scripts (a clone of
+`make check-timing` was run again with `c6f8593`'s scripts (a clone of
 `f28a429`) on release-3's sign-off netlists and parasitics.
 
 - **`cr_slice` is signed off**: `SIGNOFF PASS cr_slice`, 29 checks, and
@@ -118,14 +136,14 @@ shared procedure moved without a change of behaviour, and records.
   the port registers within 41.4 ps of their mean against 45.5 ps. It
   misses the plan's skew of under 30 ps between the stage-2 registers and
   the slice registers that they launch into: 12.4 to 97.5 ps at SS and
-  26.1 to 87.4 ps at FF (see Open items), so `make check-timing` fails.
+  26.1 to 87.4 ps at FF, so `make check-timing` fails.
 - The project's checks on these layouts: the four-state reset, the scan
   shift of each level and of all 72 chains of the flat routed netlist,
   the gate-level MBIST of all 40 macros, the top's targets and
   `make handoff-check` pass; the slice's utilization target fails (58.70%
   against 56%, after three attempts).
 - `make signoff` therefore ends with make's error status: on the slice's
-  utilization in release-3, and with this commit's flat timing on the hop
+  utilization in release-3, and with `c6f8593`'s flat timing on the hop
   skew too; every sign-off run in it passes.
 
 Release 1.0, the README of `release-2`, had the top's sign-off open on the
@@ -139,34 +157,34 @@ review or a failing test, named in its commit message.
 
 ## Targets and results
 
-Each figure names its run in `runs/README.rst`; `release-3` is the
-clean run at `ff356e1`. Sign-off figures come from `signoff run` on the
-routed layout.
+The requirements' targets, against release 1.2. Each figure names its run
+in `runs/README.rst`; `release-5` is the clean run at `afceca3`. Sign-off
+figures come from `signoff run` on the routed layout.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 16 of 16 sign-off bench items at both levels | `release-3` |
-| Drain throughput | at least 64 bytes a cycle | 64 (70.4 GB/s at 1.1 GHz) | `release-3` (bench `workload`) |
-| MBIST of all 40 macros | at most 12,000 cycles | 5,382 on the RTL; on the flat routed netlist every macro tested and passing in 5,382 cycles with its flags read over the ring, and both forced faults flagged on their own macros | `release-3` (`make check-gate-mbist`) |
-| Coverage | 90% lines and branches | 100% lines and branches at the slice; passes at the top (3 of 3 items) | `release-3` |
-| Mutants | 26 of 30 and 14 of 20 | 90% and 90% at the slice; passes at the top (2 of 2 items) | `release-3` |
-| Slice cells | about 24,000 | 24,765 (synthesis) | `release-3` |
-| Slice die area | at most 11,500 um2 | 11,484 um2 | `release-3` (sign-off goals) |
-| Slice utilization | 56% (1 point of tolerance) | **58.70% final, missed** (best attempt 58.00%, not signed off) | `release-3`; attempts `trial-leaf-1`, `trial-margin-1` |
-| Slice setup / hold at SS / FF | met | +10.6 ps / +9.9 ps | `release-3` (sign-off) |
-| Slice clock | insertion short and stated | 320.0 ps mean at SS, 94.6 ps skew over 1,799 flops on the SPEF (371.1 ps and 92.3 ps were read from a placement estimate that gave the clock nets no wires); port registers within sign-off's 45.45 ps | `release-3` (`scripts/measure_targets.tcl` at 274942a) |
-| Slice static drop | 0.5% | 0.32% | `release-3` (sign-off) |
-| Slice GDS, DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; PASS with `--release` | `release-3` |
-| Top setup / hold | met in every mode at SS and FF | setup +9.2 ps at SS, hold +10.5 ps at FF (sign-off, slices as Liberty views) | `release-3` |
-| Top clock | balanced to the slices' registers | **partly**: port registers within 19.1 ps of their mean at SS (limit 45.45 ps); insertion 581.4 ps mean (555.8 to 637.7 ps), 81.9 ps skew over 6,116 flops; the slices' column registers arrive 29.8 to 58.7 ps after the top's `act_*` registers at SS (flat) | `release-3` (sign-off, `scripts/measure_targets.tcl`, `make check-timing`) |
-| Channels between slices | at most 12 um | 10.08 um | `release-3` |
-| Static drop, top share | 2.5% | 1.52% | `release-3` (sign-off) |
-| SLVT share | at most 25% | 0% at both levels | `release-3` |
-| Scan chains | 72, none over 450 | 72 (48 in slices, 24 top), longest 266; each level's routed netlist shifts its chains (12 and 24); all 72 chains of the flat routed netlist (13,845 flops) shift their level's length and pattern | `release-3` |
-| Top GDS and sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; PASS with `--release` | `release-3` |
-| Flat timing, all modes | met | met in func, mbist and shift at SS and FF: setup +9.2 ps, hold +5.3 ps, broadcast hops at least +73.2 ps (setup, SS) and +5.3 ps (hold, FF), port registers within 41.4 ps (SS) and 34.9 ps (FF) of their mean against 45.5 ps | `release-3` (`make check-timing`) |
-| Broadcast hop clock skew | under 30 ps between the stage-2 registers and the slice registers they launch into (the plan) | **missed**: 12.4 to 97.5 ps at SS, 26.1 to 87.4 ps at FF over 1,957 register pairs a slice | `release-3` (`make check-timing` with this commit's scripts) |
-| Hand-off views | built by make | every view of both levels; LEF pins match the final DEF; handoff-check passes all 16 hop checks, the views 2.9 to 11.4 ps pessimistic | `make handoff`, `make handoff-check` in `release-3` |
+| Bench on the RTL | every run passes | 16 of 16 sign-off bench items at both levels | `release-5` |
+| Drain throughput | at least 64 bytes a cycle | 64 (70.4 GB/s at 1.1 GHz) | `release-5` (bench `workload`) |
+| MBIST of all 40 macros | at most 12,000 cycles | 5,382 on the RTL; on the flat routed netlist every macro tested and passing in 5,382 cycles with its flags read over the ring, and both forced faults flagged on their own macros (350 s) | `release-5` (`make check-gate-mbist`) |
+| Coverage | 90% lines and branches | 100% lines and branches at the slice; passes at the top (3 of 3 items) | `release-5` |
+| Mutants | 26 of 30 and 14 of 20 | 90% and 90% at the slice; passes at the top (2 of 2 items) | `release-5` |
+| Slice cells | about 24,000 | 24,765 (synthesis) | `release-5` |
+| Slice die area | at most 11,500 um2 | 11,484 um2 | `release-5` (sign-off goals) |
+| Slice utilization | at most 57% (56%, 1 point of tolerance) | **57.03%, missed** (56.94% and signed off in `trial-grt-hold-1`, not a release run) | `release-5` (`measure_targets.tcl`) |
+| Slice setup / hold | met at SS and FF | +11.2 ps at SS / +10.2 ps at FF | `release-5` (sign-off) |
+| Slice clock | under 250 ps mean insertion and 50 ps of skew at SS | **258.5 ps**, 30.2 ps over 1,799 flops (SPEF); port registers within 14.4 ps of their mean at SS (sign-off, limit 45.45 ps) | `release-5` (`measure_targets.tcl`, sign-off) |
+| Slice static drop | 0.5% | 0.31% | `release-5` (sign-off) |
+| Slice GDS, DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; PASS with `--release` | `release-5` |
+| Top setup / hold | met in every mode at SS and FF | setup +7.5 ps at SS, hold +10.5 ps at FF (sign-off, slices as Liberty views) | `release-5` |
+| Top clock | balanced to the slices' registers | **partly**: port registers within 25.2 ps of their mean at SS (limit 45.45 ps); insertion 522.2 ps mean (499.4 to 547.4 ps), 48.0 ps skew over 6,116 flops; flat, the port registers of both levels within 45.4 ps (SS) and **49.0 ps (FF)** of their mean | `release-5` (sign-off, `measure_targets.tcl`, `make check-timing`) |
+| Channels between slices | at most 12 um | 10.08 um | `release-5` |
+| Static drop, top share | 2.5% | 1.50% | `release-5` (sign-off) |
+| SLVT share | at most 25% | 0% at both levels | `release-5` |
+| Scan chains | 72, none over 450 | 72 (48 in slices, 24 top), longest 266; each level's routed netlist shifts its chains (12 and 24); all 72 chains of the flat routed netlist shift their level's length and pattern | `release-5` |
+| Top GDS and sign-off | SIGNOFF PASS | SIGNOFF PASS after the area record was renewed (`SIGNOFF OPEN` in the run, record only); SIGNOFF PASS, 30 checks, with `--release` | `release-5` |
+| Flat timing, all modes | met | setup +12.2 ps at SS, hold **+1.4 ps** at FF (met; release 1.1: +5.3); port registers within 45.4 ps at SS and **49.0 ps at FF** against 45.5 ps | `release-5` (`make check-timing`) |
+| Broadcast hop clock skew | under 30 ps between the stage-2 registers and the slice registers they launch into (the plan) | **missed**: 20.9 to 78.5 ps at SS, 46.5 to 78.4 ps at FF over 1,957 register pairs a slice | `release-5` (`make check-timing`) |
+| Hand-off views | built by make | every view of both levels; LEF pins match the final DEF; handoff-check passes all 16 hop checks, the views at most 0.5 ps optimistic on hold and 14.3 to 18.3 ps pessimistic on setup (1,010 s, after the run) | `make handoff`, `make handoff-check` in `release-5` |
 
 ## Layout of the repository
 
@@ -208,7 +226,7 @@ KLayout, all as installed on the machine.
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff/`, and their read-back |
 | `make doc-tables` | the pin and scan tables of `doc/integration.rst`, from the final databases |
 
-`make ci` takes about 15 minutes on this machine's 15 cores (863 s and 954 s in two runs on 2026-12-25; 1,607 s on 2026-12-26 at `1dd5451` and 1,370 s at `f28a429`, each beside sign-off runs). It runs
+`make ci` takes about 15 minutes on this machine's 15 cores (863 s and 954 s in two runs on 2026-12-25; 1,607 s on 2026-12-26 at `1dd5451` and 1,370 s at `f28a429`, each beside sign-off runs; 958 s on 2026-12-27 at `ffc918e`, beside release-5). It runs
 sign-off's lock, design, bench, coverage and mutant checks, the
 24- and 48-lane staging runs, the four-state reset simulation, the slice flow
 through placement with its flow and floorplan checks (and the floorplan check
@@ -218,46 +236,59 @@ and sign-off's early checks of both levels, and closes with a line
 
 ## Open items
 
-Each figure names its run.
+Each figure names its run. These are release 1.2's misses, each with its
+best figure, its cause and the attempts made.
 
-- **The broadcast hop's clock skew** (a missed target of the plan). The
-  stage-2 registers under each slice and the slice registers that they
-  launch into may differ by under 30 ps of clock arrival; in release-3
-  the pairs differ by 12.4 to 97.5 ps at SS and 26.1 to 87.4 ps at FF
-  (`make check-timing`), while the hops meet setup (+73.2 ps) and hold
-  (+5.3 ps at FF). The top's tree parts from the slices' branches at the
-  port, so no pair shares a clock path and no pessimism is credited
-  (release-3 clocks and area, `runs/README.rst`). Work since release 1.1:
-  - the slice's own tree brings its registers within 35.8 ps at SS and
-    20.5 ps at FF (release-4), against 101.6 and 67.0 ps in release-3;
-    the plan's 10 ps for the port registers is not reached after three
-    attempts (the balance on the placement's estimate; again in the ECO on
-    the routed parasitics, `trial-flow-1`; a trim of the port registers'
-    leaves on the routed parasitics, `trial-trim-1`, which widened the
-    window from 28.6 to 34.4 ps because the gated column registers keep
-    their gates' cells in the ECO): 26.8 ps at SS in release-4;
-  - release-4's top, balanced to the slices without the matched branches,
-    leaves the pairs 15.4 to 76.4 ps apart at SS and 30.9 to 73.3 ps at FF
-    (`make check-timing` in the run), the stage-2 registers early at both
-    corners;
-  - the top's matched slice branches with the stage-2 registers on them
-    are a trial (`top-slices-1`, `top-slices-2`, switch off): on the
-    estimate the window's bound is 33.8 ps at SS and 20.3 ps at FF, against
-    41.3 and 51.9 ps for release-4's top; flat timing has not been run on
-    either.
-- **The flow's slice views** (`make slice-views`), with which the top is
-  built and signed off, carry the kit's 320 ps limit on each input pin
-  but not the SDC's derates or the top's slews on their setup and hold
-  arcs. The hand-off views have them (`scripts/handoff_views.tcl`), and
-  `make handoff-check` finds them 2.9 to 11.4 ps pessimistic on the hops
-  against flat timing (release-3); the flow does not use them.
-- **Slice utilization** in release 1.1 is 58.70% against 56% (1 point of
-  tolerance), after three attempts (`runs/README.rst`, trial-margin-1).
-  Since then the slice's own tree, the broadcast minimum of 40 ps,
-  leaf-ordered chains and a slew margin of 15% bring it to 56.96% in
-  release-4 and 57.03% in trial-fix-1, against this release's target of at
-  most 57%; the 0.07 points between them are 249 hold buffers on
-  `bc_lane_data` that trial-fix-1's later tree needed.
+- **The broadcast hop's clock skew** (the plan's under 30 ps between the
+  stage-2 registers and the slice registers they launch into). Release-5:
+  20.9 to 78.5 ps at SS and 46.5 to 78.4 ps at FF (`make check-timing`),
+  the stage-2 registers early on every pair; the hops meet setup
+  (+79.6 ps or more at SS) and hold (+1.4 ps at FF). The top's tree parts
+  from the slices' branches at the port, so no pair shares a clock path.
+  Attempts: release-3's and release-4's balance of the top's register tree
+  to the slices (12.4 to 97.5 and 15.4 to 76.4 ps at SS); the matched
+  slice branches with the stage-2 registers on them (`CR_SLICE_CLOCKS`,
+  `top-slices-1` and `top-slices-2`: a bound of 33.8 ps at SS and 20.3 ps
+  at FF on the estimate); `top-slices-3`, those branches routed, which
+  stopped in detailed route at 8,875 violations after five iterations
+  (release-4's top: 292) on a placement made without them. A next attempt
+  places the top with the matched branches and keeps the placement's chain
+  order.
+- **The port registers within 10 ps** (DR-15). The slice's `bc_*` capture
+  registers lie 24.3 ps apart at SS (release-5), after three attempts (the
+  balance on the placement's estimate; again in the ECO on the routed
+  parasitics, `trial-flow-1`; a leaf trim on the routed parasitics,
+  `trial-trim-1`, which widened the window to 34.4 ps). Flat, the port
+  registers of both levels lie within 45.4 ps (SS) and 49.0 ps (FF) of
+  their mean against 45.5 ps, so `make check-timing` fails at FF too: the
+  top's register tree is balanced at SS on the placement's estimate, and
+  its final balance on routed parasitics in the ECO stage is not made.
+- **Flat hold at FF is +1.4 ps** (release 1.1: +5.3 ps), on the broadcast
+  hop into `u_slice2/drain_valid_q`, while the top's sign-off reads
+  +10.5 ps at FF through the slice's flow views. Those views carry neither
+  the SDC's derates nor the top's pin slews on their setup and hold arcs
+  (DR-18; the hand-off views carry both), so the top's flow and its ECO
+  repair the hop's hold against a view that reads it better than flat
+  timing does. Putting the hand-off views' rule into the flow's views is
+  not done.
+- **Slice utilization** 57.03% against at most 57% (release-5), 0.03
+  points over: global route's repair put 259 hold buffers (18.9 um2) on
+  `bc_lane_data`, whose hold it read within the flow's 10 ps margin.
+  Attempts in this release: the slice's own tree, the broadcast minimum of
+  40 ps, chains ordered by clock leaf and a slew margin of 15% (2.22 points
+  of growth after placement in release-3, 0.75 in release-5);
+  `trial-recover-1` (sizing down on paths with slack in the ECO: 2.9 um2
+  for 490 slew misses, rejected); `trial-grt-hold-1` (global route's hold
+  margin at 6 ps, the ECO keeping 10 ps: 56.94%, `SIGNOFF PASS cr_slice`,
+  hold +5.8 ps at SS on `bc_lane_data`), which is a switch
+  (`CR_GRT_HOLD_MARGIN`), off, since no top and no release run has been
+  built on it.
+- **Slice `clk` insertion** 258.5 ps mean at SS against the plan's under
+  250 ps (release-5); release-4 built the same tree at 240.7 ps, and the
+  difference is the root's 100 um net to the spine, which routed slower.
+- **The top's setup at SS** is +7.5 ps at sign-off (release 1.1: +9.2 ps),
+  on a slice's scan output into `scan_out[42]` against its port budget;
+  register to register it is +14.8 ps, and flat +12.2 ps.
 - Mutants: survivors at both levels are listed in the sign-off logs and
   argued in `doc/verification.rst`; the pop-credit bit of the sequencer
   (`cr_stage_seq.sv`) that can never decide a fetch is among them.
