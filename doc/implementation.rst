@@ -202,7 +202,8 @@ clock pin, and its slow and fast views' ``.insertion`` files give the mean.
 The top's tree builder reads it there and balances the top's registers to
 the slices' registers by delaying the root of the top's register tree. The
 port budgets count from each level's mean arrival, so they hold with any
-insertion. The top described here is release-3's.
+insertion. The top described here is release-3's, and release-5's is built
+the same way.
 
 At the top, these are added after the tree builder, in
 ``flow/cr_top/post_cts.tcl`` and ``flow/cr_top/clock_balance.tcl``:
@@ -233,7 +234,18 @@ timing), the clock pins of both levels meet sign-off's 60 ps at TT, and the
 top's registers arrive at 581.4 ps on average at SS (555.8 to 637.7 ps).
 The balance is made on the placement's estimate, which under-rates the
 long routed branches to the slices: routed, the slices' column registers
-come 29.8 to 58.7 ps after the top's ``act_*`` registers.
+come 29.8 to 58.7 ps after the top's ``act_*`` registers. In the release
+run ``release-5``, built the same way on the slice's own tree, the top's
+port registers lie within 25.2 ps of their mean at SS (sign-off), its
+registers arrive at 522.2 ps on average at SS (499.4 to 547.4 ps, 48.0 ps
+of skew), and flat timing puts the port registers of both levels within
+45.4 ps (SS) and 49.0 ps (FF) of their mean against 45.5 ps: the FF
+figure misses. The balance is made at SS alone, on the placement's
+estimate, and routed, the slices' registers come after the top's at both
+corners (the hop's stage-2 registers' mean 43 to 67 ps before the capture
+registers' mean at SS, 56 to 70 ps at FF, ``make check-timing``). The matched slice
+branches (``CR_SLICE_CLOCKS``) are a trial switch, off; ``top-slices-3``,
+the first of them taken to detailed route, did not converge there.
 
 Slice port budgets
 ------------------
