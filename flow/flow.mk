@@ -109,6 +109,7 @@ SLICE_VIEW_SOURCE := $(SLICE_WORK)/results/$(SLICE_VIEW_STAGE).odb
 SLICE_VIEW_DIR := $(SLICE_WORK)/results
 SLICE_VIEW_SDC := $(SLICE_WORK)/objects/cr_slice_views.sdc
 SLICE_VIEW_SCRIPT := $(PROJECT_DIR)/flow/cr_slice/write_views.tcl
+SLICE_VIEW_SHIFT := $(PROJECT_DIR)/scripts/view_shift.tcl
 SLICE_VIEW_CORNERS := slow fast typical
 SLICE_VIEWS := $(SLICE_VIEW_DIR)/cr_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEW_DIR)/cr_slice_$(corner).lib)
 SLICE_VIEW_RUN = CR_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) CR_VIEW_SDC=$(SLICE_VIEW_SDC) \
@@ -129,7 +130,7 @@ $(SLICE_VIEW_DIR)/cr_slice.lef: $(SLICE_VIEW_SOURCE) $(SLICE_VIEW_SCRIPT)
 	CR_VIEW_LEF=$@ $(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=7_views_lef
 
 # one session for each corner
-$(SLICE_VIEW_DIR)/cr_slice_%.lib: $(SLICE_VIEW_SOURCE) $(SLICE_VIEW_SDC) $(SLICE_VIEW_SCRIPT)
+$(SLICE_VIEW_DIR)/cr_slice_%.lib: $(SLICE_VIEW_SOURCE) $(SLICE_VIEW_SDC) $(SLICE_VIEW_SCRIPT) $(SLICE_VIEW_SHIFT)
 	CR_VIEW_LIB=$@ $(SLICE_VIEW_RUN) CORNERS=$* RUN_LOG_NAME_STEM=7_views_$*
 
 slice-views-check: $(SLICE_VIEWS)

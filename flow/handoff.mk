@@ -133,7 +133,7 @@ $(HANDOFF_WORK)/cr_top/slice_slews_$(1).txt: $(HANDOFF_WORK)/inputs/cr_top/$(TOP
 		$(HANDOFF_LIBS_$(1))='$$$$($(HANDOFF_CELLS_$(1))) $$$$(CR_RAM_LIB) $(HANDOFF_RESULTS_cr_slice)/cr_slice_$(HANDOFF_CORNER_$(1)).lib'
 
 $(HANDOFF_DIR)/cr_slice/cr_slice_$(1).lib: $(HANDOFF_WORK)/inputs/cr_slice/$(SLICE_FINAL).odb.id $(HANDOFF_WORK)/cr_slice/cr_slice.spef \
-		$(SLICE_VIEW_SDC) $(HANDOFF_WORK)/cr_top/slice_slews_$(1).txt $(HANDOFF_SCRIPTS)/handoff_views.tcl
+		$(SLICE_VIEW_SDC) $(HANDOFF_WORK)/cr_top/slice_slews_$(1).txt $(HANDOFF_SCRIPTS)/handoff_views.tcl $(HANDOFF_SCRIPTS)/view_shift.tcl
 	mkdir -p $$(@D)
 	HANDOFF_SOURCE=$(HANDOFF_RESULTS_cr_slice)/$(SLICE_FINAL).odb \
 	HANDOFF_SPEF=$(HANDOFF_WORK)/cr_slice/cr_slice.spef \
@@ -162,7 +162,7 @@ $(HANDOFF_DIR)/cr_top/cr_top.lef: $(HANDOFF_WORK)/inputs/cr_top/$(TOP_FINAL).odb
 # the same corner. The top's configuration has no typical corner, so every
 # corner's list is given here.
 $(HANDOFF_DIR)/cr_top/cr_top_%.lib: $(HANDOFF_WORK)/inputs/cr_top/$(TOP_FINAL).odb.id $(HANDOFF_WORK)/cr_top/cr_top.spef \
-		$(HANDOFF_WORK)/cr_top/cr_top_views.sdc $(HANDOFF_DIR)/cr_slice/cr_slice_%.lib $(HANDOFF_SCRIPTS)/handoff_views.tcl
+		$(HANDOFF_WORK)/cr_top/cr_top_views.sdc $(HANDOFF_DIR)/cr_slice/cr_slice_%.lib $(HANDOFF_SCRIPTS)/handoff_views.tcl $(HANDOFF_SCRIPTS)/view_shift.tcl
 	mkdir -p $(@D)
 	HANDOFF_SOURCE=$(HANDOFF_RESULTS_cr_top)/$(TOP_FINAL).odb \
 	HANDOFF_SPEF=$(HANDOFF_WORK)/cr_top/cr_top.spef \

@@ -76,29 +76,18 @@ foreach clock {clk ring_clk} {
 }
 close $fh
 
-write_timing_model -library_name cr_slice_$view_corner -cell_name cr_slice $lib.tmp
-
-# Every input pin leads to a cell input, whose Liberty limit in this kit is
-# 320 ps; write_timing_model drops it, and the top then gave slews up to
-# 1,261 ps to slice pins (release-2). Put the kit's limit on each input.
-set limit 320
-set fh [open $lib.tmp]
-set text [read $fh]
-close $fh
-file delete $lib.tmp
-set count 0
-set out {}
-foreach line [split $text "\n"] {
-  lappend out $line
-  if {[regexp {^(\s*)direction : input;$} $line -> indent]} {
-    set pin [lindex $out end-1]
-    if {![regexp {pin\("(VDD|VSS)"\)} $pin]} {
-      lappend out "${indent}max_transition : $limit;"
-      incr count
-    }
-  }
-}
-set fh [open $lib w]
-puts -nonewline $fh [join $out "\n"]
-close $fh
-puts "cr_slice views: wrote $lib, max_transition $limit ps on $count input pins"
+# Write the Liberty view. Its inputs' setup and hold arcs carry the SDC's
+# derates, as the hand-off views' do (scripts/view_shift.tcl): the top
+# derates the view's delay arcs as its own cells' but not its setup and
+# hold arcs. Through views without them the top's sign-off read every hold
+# at FF at +10.5 ps or more, while flat timing of both netlists read the
+# hop into u_slice2/drain_valid_q at +1.4 ps (release-5). The top's
+# pin slews are not known here, so the flow's views time the inputs with
+# none; the hand-off views add them from the top's final database.
+set view_design cr_slice
+set view_lib $lib
+set view_sdc $::env(CR_VIEW_SDC)
+set view_slews ""
+set view_tag "cr_slice views"
+set view_script flow/cr_slice/write_views.tcl
+source $::env(PROJECT_DIR)/scripts/view_shift.tcl
