@@ -41,6 +41,13 @@ TOP_ECO_REPAIR_DESIGN ?= 1
 SLICE_ECO_RECOVER_AREA ?= 0
 TOP_ECO_RECOVER_AREA ?= 0
 
+# 1 balances the top's register tree against the slices' registers again on
+# the routed parasitics (cr_balance_slices_routed in
+# flow/cr_top/clock_balance.tcl). Release-5's top, balanced at SS on
+# placement's estimate, had the slices' registers 51.6 ps late at SS and
+# 66.0 ps late at FF on its routed parasitics.
+TOP_ECO_SLICE_BALANCE ?= 0
+
 # The top meets setup at SS and needs its hold repaired. A small setup
 # margin, so that repair touches only the few setup paths within 5 ps (3 of
 # them in top-clean-2), and a hold margin above the 6.4 ps by which the
@@ -84,7 +91,8 @@ eco_flow = $(MAKE) -C $(FLOW_HOME) \
 # nets and their cells out of repair, $(9) 1 to balance the register tree
 # again on the routed parasitics, $(10) the setup repair's moves (empty for
 # all), $(11) 1 to trim the port registers' leaves, $(12) 1 to repair slew
-# and capacitance, $(13) the percentage of paths on which to recover area
+# and capacitance, $(13) the percentage of paths on which to recover area,
+# $(14) 1 to balance the top's register tree against the slices again
 #
 # The detailed route runs in sessions of its own from the globally routed
 # database. When one stops on DRT-1231 (a pin without an access point) or
@@ -97,6 +105,7 @@ define eco_stage
 	ECO_SPEF_SLOW=$(3) ECO_SPEF_FAST=$(4) \
 	ECO_SETUP_MARGIN=$(5) ECO_HOLD_MARGIN=$(6) ECO_HOLD_PORT_NETS=$(8) ECO_CLOCK_BALANCE=$(9) \
 	ECO_SETUP_SEQUENCE=$(10) ECO_PORT_TRIM=$(11) ECO_REPAIR_DESIGN=$(12) ECO_RECOVER_AREA=$(13) \
+	ECO_SLICE_BALANCE=$(14) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	$(call eco_flow,$(1),$(2),$(7)) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco
 	list=$(2)/results/eco/6_eco_route_list.txt; : > $$list; round=1; \
@@ -126,10 +135,10 @@ slice-eco: $(SLICE_ECO_WORK)/results/6_eco.odb
 top-eco: $(TOP_ECO_WORK)/results/6_eco.odb
 
 $(SLICE_ECO_WORK)/results/6_eco.odb: $(SLICE_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(ECO_PROJECT_DIR)/flow/lib/clock_tree.tcl
-	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_slice/config.mk,$(SLICE_ECO_WORK),$(SLICE_ECO_SPEF_SLOW),$(SLICE_ECO_SPEF_FAST),$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN),$(SLICE_ECO_THREADS),0,$(SLICE_ECO_CLOCK_BALANCE),$(SLICE_ECO_SETUP_SEQUENCE),$(SLICE_ECO_PORT_TRIM),$(SLICE_ECO_REPAIR_DESIGN),$(SLICE_ECO_RECOVER_AREA))
+	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_slice/config.mk,$(SLICE_ECO_WORK),$(SLICE_ECO_SPEF_SLOW),$(SLICE_ECO_SPEF_FAST),$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN),$(SLICE_ECO_THREADS),0,$(SLICE_ECO_CLOCK_BALANCE),$(SLICE_ECO_SETUP_SEQUENCE),$(SLICE_ECO_PORT_TRIM),$(SLICE_ECO_REPAIR_DESIGN),$(SLICE_ECO_RECOVER_AREA),0)
 
-$(TOP_ECO_WORK)/results/6_eco.odb: $(TOP_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT)
-	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_top/config.mk,$(TOP_ECO_WORK),$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_THREADS),1,0,,0,$(TOP_ECO_REPAIR_DESIGN),$(TOP_ECO_RECOVER_AREA))
+$(TOP_ECO_WORK)/results/6_eco.odb: $(TOP_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(ECO_PROJECT_DIR)/flow/cr_top/clock_balance.tcl
+	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_top/config.mk,$(TOP_ECO_WORK),$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_THREADS),1,0,,0,$(TOP_ECO_REPAIR_DESIGN),$(TOP_ECO_RECOVER_AREA),$(TOP_ECO_SLICE_BALANCE))
 
 # Time the source and the ECO result in one session a corner, with the
 # mode's constraints, as sign-off does.

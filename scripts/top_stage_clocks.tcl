@@ -23,20 +23,8 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# latest rising arrival (ps) at a pin, for each corner by name
-proc corner_arrivals {pin} {
-  set found [dict create]
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    regexp {^\d+ (\S+) } [$path tag] -> corner
-    if {![dict exists $found $corner] || [$path arrival] * 1e12 > [dict get $found $corner]} {
-      dict set found $corner [expr {[$path arrival] * 1e12}]
-    }
-  }
-  $paths finish
-  return $found
-}
+# latest rising arrival (ps) at a pin, for each corner: cr_corner_arrivals
+source $::env(CR_FLOW_DIR)/cr_top/clock_balance.tcl
 
 sta::find_timing
 foreach index {0 1 2 3} {
@@ -53,8 +41,8 @@ foreach index {0 1 2 3} {
     puts "stage_clocks: FAIL  no stage-2 register launches into $slice"
     exit 1
   }
-  set pin_arrivals [corner_arrivals [get_pins $slice/clk]]
-  set stage_arrivals [lmap pin [dict values $stage] {corner_arrivals $pin}]
+  set pin_arrivals [cr_corner_arrivals [get_pins $slice/clk]]
+  set stage_arrivals [lmap pin [dict values $stage] {cr_corner_arrivals $pin}]
   dict for {corner pin_arrival} $pin_arrivals {
     set values [lmap arrivals $stage_arrivals {dict get $arrivals $corner}]
     puts [format "stage_clocks: %-5s %s clk pin %.1f ps, %d stage-2 registers %.1f to %.1f ps, mean %.1f" \

@@ -33,15 +33,72 @@ proc cr_flop_arrival {clock} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# Balance the register tree against the slices' registers, as the plan asks:
-# a slice register is clocked at its clk pin's arrival plus the slice's own
-# insertion, which its slow view's .insertion file gives for each clock.
-# The slices' branch of the tree is every buffer above their clock pins; it
-# leaves the rest of the tree at one net. Whichever side of that net is
-# early gets buffers there, one at a time, until the two means lie within
-# tolerance ps (at most max_buffers).
-proc cr_balance_slices {clock slices insertion_file buffer_cell tolerance max_buffers} {
-  set fh [open $insertion_file]
+# The slices' branch of a clock's tree is every buffer above their clock
+# pins; it leaves the rest of the tree at one net, the fork. Returns the
+# fork, the branch's top buffers' input pins on it and the fork's other
+# loads.
+proc cr_slice_fork {clock slices} {
+  set block [ord::get_db_block]
+  # the slices' branch: the buffers above their pins, up to the port
+  set branch [dict create]
+  foreach slice $slices {
+    set net [[[$block findInst $slice] findITerm $clock] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+      set driver [[$net getFirstOutput] getInst]
+      dict set branch [$driver getName] 1
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  # the branch's top buffers and the net that feeds them
+  set tops {}
+  set fork ""
+  dict for {name -} $branch {
+    set net [[[$block findInst $name] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $branch [[$driver getInst] getName]]} {
+      continue
+    }
+    if {$fork ne "" && $net ne $fork} {
+      error "clock_balance: the slices' $clock branch starts on two nets"
+    }
+    set fork $net
+    lappend tops $name/A
+  }
+  set others {}
+  foreach pin [$fork getITerms] {
+    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    if {![$pin isOutputSignal] && $name ni $tops} {
+      lappend others $name
+    }
+  }
+  if {[llength $others] == 0} {
+    error "clock_balance: nothing but the slices on [$fork getName]"
+  }
+  return [list $fork $tops $others]
+}
+
+# Put a buffer ahead of some pins of one net, at their centre.
+proc cr_buffer_ahead {loads buffer_cell name net_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    set inst [$block findInst [join [lrange [split $load /] 0 end-1] /]]
+    lassign [[$inst findITerm [lindex [split $load /] end]] getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / double([llength $loads]) / $dbu}]
+  set y [expr {$sum_y / double([llength $loads]) / $dbu + 1.0}]
+  insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $loads] \
+    -location [list $x $y] -buffer_name $name -net_name $net_name
+  puts "clock_balance: $name ahead of [join $loads {, }]"
+}
+
+# a clock's mean insertion (ps) from a slice view's .insertion file
+proc cr_insertion_of {file clock} {
+  set fh [open $file]
   set insertion ""
   foreach line [split [read $fh] "\n"] {
     if {[regexp {^(\S+) ([0-9.]+) \d+$} $line -> name value] && $name eq $clock} {
@@ -50,47 +107,22 @@ proc cr_balance_slices {clock slices insertion_file buffer_cell tolerance max_bu
   }
   close $fh
   if {$insertion eq ""} {
-    error "clock_balance: no $clock insertion in $insertion_file"
+    error "clock_balance: no $clock insertion in $file"
   }
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  for {set added 0} {1} {incr added} {
-    # the slices' branch: the buffers above their pins, up to the port
-    set branch [dict create]
-    foreach slice $slices {
-      set net [[[$block findInst $slice] findITerm $clock] getNet]
-      while {[llength [$net getBTerms]] == 0} {
-        set driver [[$net getFirstOutput] getInst]
-        dict set branch [$driver getName] 1
-        set net [[$driver findITerm A] getNet]
-      }
-    }
-    # the branch's top buffers and the net that feeds them
-    set tops {}
-    set fork ""
-    dict for {name -} $branch {
-      set net [[[$block findInst $name] findITerm A] getNet]
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [dict exists $branch [[$driver getInst] getName]]} {
-        continue
-      }
-      if {$fork ne "" && $net ne $fork} {
-        error "clock_balance: the slices' $clock branch starts on two nets"
-      }
-      set fork $net
-      lappend tops $name/A
-    }
-    set others {}
-    foreach pin [$fork getITerms] {
-      set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
-      if {![$pin isOutputSignal] && $name ni $tops} {
-        lappend others $name
-      }
-    }
-    if {[llength $others] == 0} {
-      error "clock_balance: nothing but the slices on [$fork getName]"
-    }
+  return $insertion
+}
 
+# Balance the register tree against the slices' registers, as the plan asks:
+# a slice register is clocked at its clk pin's arrival plus the slice's own
+# insertion, which its slow view's .insertion file gives for each clock.
+# The slices' branch of the tree is every buffer above their clock pins; it
+# leaves the rest of the tree at one net. Whichever side of that net is
+# early gets buffers there, one at a time, until the two means lie within
+# tolerance ps (at most max_buffers).
+proc cr_balance_slices {clock slices insertion_file buffer_cell tolerance max_buffers} {
+  set insertion [cr_insertion_of $insertion_file $clock]
+  for {set added 0} {1} {incr added} {
+    lassign [cr_slice_fork $clock $slices] fork tops others
     estimate_parasitics -placement
     set top [cr_flop_arrival $clock]
     set sum 0
@@ -111,19 +143,124 @@ proc cr_balance_slices {clock slices insertion_file buffer_cell tolerance max_bu
       break
     }
     set loads [expr {$late > 0 ? $others : $tops}]
-    set sum_x 0
-    set sum_y 0
-    foreach name $loads {
-      set inst [$block findInst [join [lrange [split $name /] 0 end-1] /]]
-      lassign [[$inst findITerm [lindex [split $name /] end]] getAvgXY] ok x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {$sum_x / double([llength $loads]) / $dbu}]
-    set y [expr {$sum_y / double([llength $loads]) / $dbu + 1.0}]
-    set name clkbuf_balance_${clock}_$added
-    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $loads] \
-      -location [list $x $y] -buffer_name $name -net_name clknet_balance_${clock}_$added
-    puts "clock_balance: $name ahead of [join $loads {, }]"
+    cr_buffer_ahead $loads $buffer_cell clkbuf_balance_${clock}_$added clknet_balance_${clock}_$added
   }
+}
+
+# latest rising arrival (ps) at a pin, by corner
+proc cr_corner_arrivals {pin} {
+  set found [dict create]
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    regexp {^\d+ (\S+) } [$path tag] -> corner
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {![dict exists $found $corner] || $arrival > [dict get $found $corner]} {
+      dict set found $corner $arrival
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# mean of the values of each corner over a list of corner dicts
+proc cr_corner_means {dicts} {
+  set sums [dict create]
+  foreach values $dicts {
+    dict for {corner value} $values {
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + $value}]
+    }
+  }
+  return [dict map {corner sum} $sums {expr {$sum / [llength $dicts]}}]
+}
+
+# Balance the register tree against the slices' registers again, on the
+# routed parasitics that the post-route ECO has read (TOP_ECO_SLICE_BALANCE).
+# The tree's first balance (cr_balance_slices) is made at SS on placement's
+# estimate; once routed, release-5's top had its flip-flops 27.6 ps earlier
+# and the slices' clk pins 27.2 ps later than that estimate, so that the
+# slices came 51.6 ps late at SS and 66.0 ps late at FF. At each corner this
+# measures the top's flip-flops' mean arrival and the slices' (clk pin plus
+# the insertion of that corner's view, insertion_files: a dict by corner),
+# and takes one buffer's delay at each corner as the median of the balance
+# buffers that the tree already has. It then adds the number of buffers,
+# up to max_buffers, that leaves the two means closest at the worse corner,
+# in a chain at the fork ahead of the early side. The new buffers' nets
+# have no parasitics until they are routed, so the result is judged on the
+# routed database.
+proc cr_balance_slices_routed {clock slices insertion_files buffer_cell max_buffers} {
+  sta::find_timing
+  set stage [dict create]
+  if {[info exists ::cr_stage_pins]} {
+    foreach iterm [concat {*}[dict values $::cr_stage_pins]] {
+      dict set stage [[$iterm getInst] getName] 1
+    }
+  }
+  set flops {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {[dict exists $stage [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+      continue
+    }
+    lappend flops [cr_corner_arrivals $pin]
+  }
+  if {[llength $flops] == 0} {
+    error "clock_balance: no flip-flop arrivals on $clock"
+  }
+  set top [cr_corner_means $flops]
+  set pins [cr_corner_means [lmap slice $slices {cr_corner_arrivals [get_pins $slice/$clock]}]]
+  set delays [dict create]
+  foreach cell [get_cells -quiet clkbuf_balance_${clock}_*] {
+    set in [cr_corner_arrivals [get_pins [get_full_name $cell]/A]]
+    set out [cr_corner_arrivals [get_pins [get_full_name $cell]/Y]]
+    dict for {corner arrival} $in {
+      dict lappend delays $corner [expr {[dict get $out $corner] - $arrival}]
+    }
+  }
+  set late [dict create]
+  set delay [dict create]
+  dict for {corner flop} $top {
+    if {![dict exists $insertion_files $corner]} {
+      error "clock_balance: no slice insertion file for the $corner corner"
+    }
+    if {![dict exists $delays $corner]} {
+      error "clock_balance: no balance buffer on $clock to take a buffer's delay from"
+    }
+    set insertion [cr_insertion_of [dict get $insertion_files $corner] $clock]
+    dict set late $corner [expr {[dict get $pins $corner] + $insertion - $flop}]
+    set sorted [lsort -real [dict get $delays $corner]]
+    dict set delay $corner [lindex $sorted [expr {[llength $sorted] / 2}]]
+    puts [format "clock_balance: routed, %s %s: flip-flops at %.1f ps, slice pins %.1f, insertion %.1f: slices %.1f ps late; a buffer %.1f ps" \
+      $clock $corner $flop [dict get $pins $corner] $insertion [dict get $late $corner] [dict get $delay $corner]]
+  }
+  # the number of buffers, and the side, that leave the least worst gap
+  set best_count 0
+  set best_side 1
+  set best_gap 1e30
+  foreach side {1 -1} {
+    for {set count 0} {$count <= $max_buffers} {incr count} {
+      set gap 0.0
+      dict for {corner value} $late {
+        set gap [expr {max($gap, abs($value - $side * $count * [dict get $delay $corner]))}]
+      }
+      if {$gap < $best_gap - 1e-9} {
+        set best_gap $gap
+        set best_count $count
+        set best_side $side
+      }
+    }
+  }
+  puts [format "clock_balance: routed, %s: %d buffers ahead of the %s leave at most %.1f ps between the means" \
+    $clock $best_count [expr {$best_side > 0 ? "top's flip-flops" : "slices"}] $best_gap]
+  for {set added 0} {$added < $best_count} {incr added} {
+    lassign [cr_slice_fork $clock $slices] fork tops others
+    set loads [expr {$best_side > 0 ? $others : $tops}]
+    cr_buffer_ahead $loads $buffer_cell clkbuf_eco_balance_${clock}_$added clknet_eco_balance_${clock}_$added
+  }
+  return $best_count
 }

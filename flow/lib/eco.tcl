@@ -132,6 +132,23 @@ foreach bterm [expr {$hold_ports ? [$block getBTerms] : {}}] {
 }
 eco_say "[llength $held_nets] port nets and [llength $held_insts] cells on them held"
 
+# With ECO_SLICE_BALANCE set (the top's TOP_ECO_SLICE_BALANCE), balance the
+# register tree against the slices' registers again, on the routed
+# parasitics, at each corner with that corner's slice view insertion
+# (cr_balance_slices_routed in flow/cr_top/clock_balance.tcl).
+if {[env_var_exists_and_non_empty ECO_SLICE_BALANCE] && $::env(ECO_SLICE_BALANCE)} {
+  source $::env(CR_FLOW_DIR)/cr_top/clock_balance.tcl
+  set insertion_files [dict create]
+  foreach corner $::env(CORNERS) {
+    dict set insertion_files $corner $::env(CR_SLICE_VIEWS_DIR)/cr_slice_$corner.insertion
+  }
+  foreach clock {clk ring_clk} {
+    cr_balance_slices_routed $clock {u_slice0 u_slice1 u_slice2 u_slice3} $insertion_files \
+      BUFx12_ASAP7_75t_R 4
+  }
+  eco_timing balanced
+}
+
 # With ECO_CLOCK_BALANCE set, size the register tree's drivers again on the
 # routed parasitics (off in the flow, SLICE_ECO_CLOCK_BALANCE). The tree was
 # balanced on placement estimates, and its leaves came out 5.8 ps apart
