@@ -44,9 +44,13 @@ TOP_ECO_RECOVER_AREA ?= 0
 # 1 balances the top's register tree against the slices' registers again on
 # the routed parasitics (cr_balance_slices_routed in
 # flow/cr_top/clock_balance.tcl). Release-5's top, balanced at SS on
-# placement's estimate, had the slices' registers 51.6 ps late at SS and
-# 66.0 ps late at FF on its routed parasitics.
-TOP_ECO_SLICE_BALANCE ?= 0
+# placement's estimate, had the slices' registers 50.8 ps late at SS and
+# 65.5 ps late at FF on its routed parasitics; its ECO with the balance
+# (top-eco-balance-1) added two clk and three ring_clk buffers, routed in
+# one session, and took flat timing's port registers from 45.4 / 49.0 ps
+# to 31.5 / 30.1 ps (SS / FF) and the hop pairs from 20.9 to 78.5 ps at SS
+# and 46.5 to 78.4 ps at FF to -37.6 to 18.0 ps and 15.9 to 45.6 ps.
+TOP_ECO_SLICE_BALANCE ?= 1
 
 # The top meets setup at SS and needs its hold repaired. A small setup
 # margin, so that repair touches only the few setup paths within 5 ps (3 of

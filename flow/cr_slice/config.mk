@@ -83,8 +83,11 @@ export CR_SCAN_LEAF_ORDER ?= 1
 export HOLD_SLACK_MARGIN = 10
 # Global route's hold repair margin, where set (flow/cr_slice/pre_grt.tcl);
 # empty: HOLD_SLACK_MARGIN. The ECO repairs hold again on the routed
-# parasitics with its own 10 ps (flow/eco.mk). A trial switch, off.
-export CR_GRT_HOLD_MARGIN ?=
+# parasitics with its own 10 ps (flow/eco.mk). At 6 ps, release-5's slice
+# from its tree stage (trial-grt-hold-1) took 155 hold buffers at global
+# route instead of 298 and came to 56.94% utilization against 57.03%,
+# signed off with hold +5.8 ps at SS.
+export CR_GRT_HOLD_MARGIN ?= 6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cr_slice/pre_grt.tcl
 
 # Repair with margins, since routing cost the first routed slice 31 ps of
