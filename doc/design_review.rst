@@ -198,7 +198,8 @@ Clock structure review
        ``release-4``: 0.68 points of growth after placement (2.22 in
        release-3), 166 hold buffers, 56.96%; ``release-5``: 0.75 points,
        342 hold buffers, 57.03% (missed by 0.03 points);
-       ``trial-grt-hold-1``: 56.94%, signed off, not in a release
+       ``trial-grt-hold-1``: 56.94%, signed off; ``release-6``, with
+       global route's hold margin at 6 ps: 155 hold buffers at global route (298 in release-5), 56.94%: met
    * - DR-15
      - Capture registers balanced with the column registers 45 ps later
        meet every slice figure, yet the top's ``act_*`` registers and the
@@ -212,8 +213,10 @@ Clock structure review
        the routed parasitics, rejected: 34.4 ps); ``release-5``: capture
        registers 24.3 ps apart at SS, and flat, the port registers of both
        levels within 45.4 ps (SS) and 49.0 ps (FF) of their mean against
-       45.5, the top's final balance on routed parasitics not made:
-       missed
+       45.5, the top's final balance on routed parasitics not made;
+       ``release-6``, with that balance in the ECO: the port registers of
+       both levels within 40.3 ps (SS) and 23.0 ps (FF) of their mean, met;
+       the capture registers within 10 ps: missed
    * - DR-16
      - The hop's launch and capture clocks share no path, so 5% OCV adds
        about 20 ps to every ``bc_*`` hold check.
@@ -228,7 +231,10 @@ Clock structure review
        detailed route at 8,875 violations); ``release-5``, without the
        matched branches: hop pairs 20.9 to 78.5 ps at SS and 46.5 to
        78.4 ps at FF, flat hop hold +1.4 ps at FF, 3,874 + 2,944 + 1,105
-       hold buffers at the top: missed
+       hold buffers at the top; ``release-6``, the top balanced again on
+       the routed parasitics: pairs -49.9 to 15.5 ps at SS and 3.5 to
+       44.5 ps at FF (three slices within 30 ps at FF), flat hop hold
+       +25.6 ps at FF, 5,841 + 1,360 + 95 hold buffers at the top: missed
    * - DR-17
      - A macro clock pin late in the window would need 45 ps more data
        delay on its inputs.
@@ -244,11 +250,13 @@ Clock structure review
      - minor
      - The derate is counted once on the slice's arcs, and the integration
        notes say how.
-     - not yet done for the flow: its views carry no derates, and the
-       hand-off views do. ``make handoff-check`` finds the hand-off views
-       at most 1.0 ps optimistic on the hop holds on release-4's layouts
-       and at most 0.5 ps on release-5's (each run after the release
-       run), and on release-5's they read the worst hop hold at FF at
-       +1.0 ps against flat timing's +1.4 ps; the top's sign-off in
-       ``release-5``, through the flow's views, reads every hold at
-       +10.5 ps or more: open
+     - the hand-off views since release 1.1, and the flow's views from
+       release 1.3 (``scripts/view_shift.tcl``, which both source; the
+       flow's views without the top's pin slews, which are not known when
+       they are written). ``release-5``, through flow views without
+       derates: the top's sign-off read every hold at +10.5 ps or more and
+       flat timing +1.4 ps on a hop. ``release-6``, through the derated
+       flow views: the top's sign-off reads hold +10.9 ps at FF and flat
+       timing +10.3 ps (+8.5 ps at SS); ``make handoff-check`` on its
+       layouts (``top-views-1``) finds the hand-off views at most 1.0 ps
+       optimistic on the hop holds (0.5 ps on release-5's): done

@@ -247,6 +247,36 @@ registers' mean at SS, 56 to 70 ps at FF, ``make check-timing``). The matched sl
 branches (``CR_SLICE_CLOCKS``) are a trial switch, off; ``top-slices-3``,
 the first of them taken to detailed route, did not converge there.
 
+From release 1.3 the post-route ECO balances the register trees against
+the slices a second time, on the routed parasitics that it reads
+(``TOP_ECO_SLICE_BALANCE``, ``cr_balance_slices_routed`` in
+``flow/cr_top/clock_balance.tcl``). At each corner it measures the mean
+arrival at the top's flip-flops and at the slices' registers (the ``clk``
+pin plus that corner's view insertion), takes one BUFx12's delay at each
+corner from the median of the tree's own balance buffers, and adds the
+number of buffers that leaves the two means closest at the worse corner,
+in a chain at the fork ahead of the early side. The routed tree misses
+the tree stage's estimate both ways: on release-5's top the flip-flops
+came about 28 ps earlier and the slices' pins about 26 ps later than the
+estimate had put them (``top-eco-balance-1``). In ``release-6`` the ECO
+read the slices 32.5 ps late at SS and 52.9 ps at FF on ``clk`` and
+62.6 / 82.9 ps on ``ring_clk``, and added two and three buffers.
+
+One count of buffers cannot close both corners, since the two sides do
+not scale alike: the slices' registers arrive 0.60 times as late at FF as
+at SS, the top's flip-flops and a BUFx12 about 0.53 times. The two buffers leave
+the top 29.3 ps late at SS and the slices 20.5 ps late at FF on the mean
+(release-6). That suits the port-register window, which counts from one
+mean a corner, and not the broadcast hop's pairs, which need each pair
+within 30 ps at both corners: with the stage-2 registers on the top's
+tree, even a delay of any size there would leave the means about 24 ps
+apart at both corners (release-6's figures), before the pairs' own spread
+of about 15 ps either side. Meeting the hop
+window at both corners needs launch and capture to share most of their
+path and to scale alike, as the matched slice branches would (stage-2
+registers behind a delay chain on each slice's last buffer, balanced at
+TT so that SS and FF sit either side).
+
 Slice port budgets
 ------------------
 

@@ -249,33 +249,34 @@ budget.
      - FF (ps)
      - Run
    * - ``act_*`` and ``col_*`` registers of both levels together, mean (spread about it)
-     - 547.6 (45.4)
-     - 314.1 (49.0)
-     - ``release-5``, ``make check-timing``
+     - 562.8 (40.3)
+     - 321.8 (23.0)
+     - ``release-6``, ``make check-timing``
    * - ``cr_top``'s own 575 ``clk`` port registers, mean (spread about it)
-     - 522.2 (25.2)
-     - 279.6 (20.6)
-     - ``release-5``, sign-off's clocks check
+     - 582.7 (32.6)
+     - 312.9 (23.0)
+     - ``release-6``, sign-off's clocks check
    * - each slice's 974 ``clk`` port registers from its own pin, mean (spread about it)
-     - 258.5 (14.4)
-     - 160.0 (6.3)
-     - ``release-5``, the slice's sign-off
+     - 257.9 (14.3)
+     - 159.6 (6.2)
+     - ``release-6``, the slice's sign-off
 
 The spread of the port registers about their mean may be at most 45.5 ps on
-``clk`` (5% of the period) and 250 ps on ``ring_clk``. In release-5 it is
-45.4 ps at SS and 49.0 ps at FF, so the FF figure misses the limit: the
-slices' registers arrive after the top's, and the top's tree was balanced
-at SS on the placement's estimate (README, Open items). Each level's own
-port registers are within the limit at both corners (sign-off's clocks
-check). Flat timing was not run at TT. Over all 6,116 flops of the top,
-the ``clk`` insertion at SS is 522.2 ps on average (499.4 to 547.4 ps)
-with 48.0 ps of skew, and over the slice's 1,799 flops 258.5 ps with
-30.2 ps of skew (release-5, ``scripts/measure_targets.tcl`` on the SPEF;
-release-3: 581.4 and 81.9 ps at the top, 320.0 and 94.6 ps in the slice).
-The slice's views give 267.8 ps at SS from the ``clk`` pin to its
-flip-flops (``cr_slice_slow.insertion``; 295.6 ps in release-3). Sign-off
-limits the slew at every clock pin to 60 ps at TT, and both levels meet it
-(37.6 ps at the top, 49.2 ps in the slice).
+``clk`` (5% of the period) and 250 ps on ``ring_clk``. In release-6 it is
+40.3 ps at SS and 23.0 ps at FF, within the limit at both corners: the
+top's ECO balances its register trees against the slices again on the
+routed parasitics (release-5, balanced on the placement's estimate alone,
+read 45.4 and 49.0 ps). Each level's own port registers are within the
+limit at both corners (sign-off's clocks check). Flat timing was not run
+at TT. Over all 6,116 flops of the top, the ``clk`` insertion at SS is
+582.7 ps on average (560.3 to 615.5 ps) with 55.2 ps of skew, and over the
+slice's 1,799 flops 257.9 ps with 29.9 ps of skew (release-6,
+``scripts/measure_targets.tcl`` on the SPEF; release-5: 522.2 and 48.0 ps
+at the top, 258.5 and 30.2 ps in the slice). The slice's views give
+267.2 ps at SS from the ``clk`` pin to its flip-flops
+(``cr_slice_slow.insertion``; 295.6 ps in release-3). Sign-off limits the
+slew at every clock pin to 60 ps at TT, and both levels meet it (37.8 ps
+at the top, 49.5 ps in the slice).
 
 The plan holds the stage-2 registers under each slice and the slice
 registers that they launch into within 30 ps of each other, so that the
@@ -296,30 +297,36 @@ inputs and the hop's hold is closed in the stage-2 rows.
      - Slice capture registers, SS / FF (ps)
      - Pairs' skew, SS / FF (ps)
    * - ``u_slice0``
-     - 523.1 to 537.1 / 280.0 to 288.9
-     - 556.6 to 579.4 / 334.9 to 345.8
-     - 20.9 to 52.8 / 49.1 to 63.4
+     - 579.7 to 605.3 / 311.9 to 329.4
+     - 540.1 to 564.3 / 323.3 to 335.7
+     - -49.9 to -20.5 / 3.9 to 20.4
    * - ``u_slice1``
-     - 519.3 to 528.3 / 275.2 to 282.7
-     - 563.3 to 586.1 / 339.4 to 350.4
-     - 39.5 to 64.8 / 58.6 to 73.1
+     - 575.7 to 586.0 / 306.4 to 317.1
+     - 542.9 to 567.2 / 324.9 to 337.3
+     - -40.8 to -11.8 / 9.6 to 27.5
    * - ``u_slice2``
-     - 510.7 to 520.9 / 272.9 to 282.1
-     - 568.4 to 591.2 / 342.5 to 353.5
-     - 50.5 to 78.5 / 60.8 to 78.4
+     - 560.8 to 595.2 / 299.1 to 324.9
+     - 554.8 to 579.1 / 333.5 to 345.9
+     - -33.2 to 15.5 / 11.7 to 44.5
    * - ``u_slice3``
-     - 522.0 to 531.2 / 276.8 to 286.0
-     - 556.1 to 578.8 / 331.6 to 342.6
-     - 30.0 to 54.3 / 46.5 to 62.7
+     - 582.1 to 595.3 / 310.8 to 324.5
+     - 546.2 to 570.4 / 326.4 to 338.8
+     - -48.8 to -17.9 / 3.5 to 23.3
 
-All figures of this table are from ``make check-timing`` in ``release-5``
+All figures of this table are from ``make check-timing`` in ``release-6``
 on its sign-off netlists and parasitics, in func mode; mbist reads the
-same, and shift, which traces fewer pairs, the same ranges or narrower.
-The worst flat hold, +1.4 ps at FF, is on one of these hops
-(``u_slice2/drain_valid_q``). The top's ``ring_clk`` registers were
-balanced to the slices' ring registers on the placement's estimate (4.8 ps
-apart there); the routed offset was not read in release-5, and flat hold
-is met on the ring paths at FF, within the worst of +1.4 ps.
+same, and shift, which traces fewer pairs, the same ranges or narrower. A
+negative skew is a stage-2 register clocked after its capture register.
+The two balance buffers that the ECO put ahead of the top's register tree
+bring the port registers together at both corners, and leave the
+stage-2 registers after the capture registers at SS and before them at
+FF, since the slices' clock scales less between the corners than the
+top's (:doc:`implementation`, Top clock tree). The hops' hold at FF is
++25.6 ps or more (+1.4 ps in release-5); the worst flat hold is +8.5 ps at
+SS (``u_ring_node/reg_addr[1]``) and +10.3 ps at FF. The top's ``ring_clk``
+registers are balanced to the slices' ring registers again on the routed
+parasitics (three buffers in the ECO), and flat hold is met on the ring
+paths.
 
 Resets and modes
 ----------------
@@ -449,12 +456,12 @@ network up to the pads is not part of it.
      - 0.5%
      - 0.31% (2.2 mV)
      - 0.31% (2.2 mV)
-     - ``release-5``, sign-off ir check (release-2: 0.31% and 0.32%)
+     - ``release-6``, sign-off ir check (release-5 the same; release-2: 0.31% and 0.32%)
    * - ``cr_top``
      - 2.5%
      - 1.50% (10.5 mV, in ``u_slice1``)
      - 1.48% (10.4 mV, in ``u_slice3``)
-     - ``release-5``, sign-off ir check (release-2 and top-balance-1: 1.52% and 1.50%)
+     - ``release-6``, sign-off ir check (release-5 the same; release-2 and top-balance-1: 1.52% and 1.50%)
 
 Memory BIST
 -----------
@@ -524,10 +531,10 @@ shift mode. The scan shift simulation (``scripts/scan_shift_sim.sh``, which
 ``make signoff`` runs on the final databases) shifts a pattern through every
 chain of a routed netlist in Icarus and compares it at ``scan_out``. It
 passed on the top's 24 chains and the slice's 12 in ``release-2``,
-``top-balance-1``, ``release-3`` and ``release-5``. ``make check-scan-flat``
+``top-balance-1``, ``release-3``, ``release-5`` and ``release-6``. ``make check-scan-flat``
 shifts all 72 chains of the flat netlist through the top's scan ports
-(13,845 flops, passed in ``top-balance-1``, ``release-3`` and
-``release-5``).
+(13,845 flops, passed in ``top-balance-1``, ``release-3``, ``release-5``
+and ``release-6``).
 
 Hand-off views
 --------------
@@ -574,28 +581,37 @@ where release-2's top, built on views without it, gave ``scan_in[11]``
 match their final DEF (names, layers, sides and order). The top timed with
 the slice's Liberty is compared with flat timing on the broadcast hops into
 each slice, where the view may show at most 1.0 ps more slack than flat
-timing. On release-5's layouts (run in its clone after the run, 1,010 s)
-all 16 hop checks pass: the view reads the hop holds at most 0.5 ps better
-than flat timing (+88.8 against +88.3 ps into ``u_slice1`` at SS) and the
-setups 14.3 to 18.3 ps worse; the worst hop hold at FF is +1.0 ps on the
-view and +1.4 ps flat (``u_slice2``). The report is
+timing. On release-6's layouts (run on ``top-views-1``, whose final
+DEF and netlist at both levels are byte for byte release-6's) all 16 hop checks pass: the view
+reads the hop holds at most 1.0 ps better than flat timing (+146.5 against
++145.5 ps into ``u_slice2`` at SS) and the setups 9.7 to 19.0 ps worse; the
+worst hop hold at FF is +25.8 ps on the view and +25.6 ps flat
+(``u_slice3``). At SS the view reads the hops into ``u_slice0`` and
+``u_slice3`` at -4.7 and -3.7 ps of setup, where flat timing reads +14.3
+and +8.4 ps: the view shifts each input's setup arc by the largest slew
+that the top gives that pin, over all four instances. On release-5's
+layouts the view read the hop holds at most 0.5 ps better and the setups
+14.3 to 18.3 ps worse. The report is
 ``build/handoff/cr_top_model_timing.txt``. The worst slacks of the two
 differ more where the port budgets count: flat timing counts the slices'
 registers into their mean clock arrival and the model cannot.
 
 The views that the flow itself uses to build and sign off the top
-(``make slice-views``) are not the hand-off views: they carry the kit's
-320 ps limit on each input pin but neither the SDC's derates nor the top's
-pin slews on their setup and hold arcs (DR-18 in :doc:`design_review`). The
-top's sign-off in release-5 reads every hold at +10.5 ps or more through
-them, where the hand-off views and flat timing read the worst hop hold at
-+1.0 and +1.4 ps. Integrate with the hand-off views.
+(``make slice-views``) are not the hand-off views. From release 1.3 they
+carry the kit's 320 ps limit on each input pin and the SDC's derates on
+their setup and hold arcs, shifted by the same code
+(``scripts/view_shift.tcl``), but no pin slews, since they are written
+before the top is built (DR-18 in :doc:`design_review`). Through them the
+top's sign-off in release-6 reads hold at +10.9 ps at FF, and flat timing
+reads +10.3 ps at FF (+8.5 ps at SS, a top path); release-5's views,
+without the derates, read +10.5 ps where flat timing read +1.4 ps on a
+hop. Integrate with the hand-off views, which carry the top's slews too.
 
 Sign-off status
 ---------------
 
-Both levels are signed off from the release run ``release-5``: a clean
-``make signoff`` at afceca3 that rebuilt both levels from the RTL with
+Both levels are signed off from the release run ``release-6``: a clean
+``make signoff`` at 9981084 that rebuilt both levels from the RTL with
 their post-route ECOs. ``runs/README.rst`` records each run.
 
 .. list-table::
@@ -607,16 +623,14 @@ their post-route ECOs. ``runs/README.rst`` records each run.
      - Checks passed
      - Open
    * - ``cr_slice``
-     - ``release-5``
-     - SIGNOFF PASS, and PASS with ``--release``
+     - ``release-6``
+     - SIGNOFF PASS
      - 29
      - none
    * - ``cr_top``
-     - ``release-5``
-     - SIGNOFF OPEN in the run (the record's cell area, on the pending
-       list); after the area figures were renewed with ``--record``,
-       ``SIGNOFF PASS cr_top`` with 30 checks with ``--release``
-     - 29, then 30
+     - ``release-6``
+     - SIGNOFF PASS
+     - 30
      - none
 
 ``signoff/pending`` is empty.
@@ -630,28 +644,28 @@ sign-off run sees whole.
 
    * - Mode
      - Setup at SS (ps)
-     - Hold at FF (ps)
+     - Hold at SS / FF (ps)
      - ``bc_*`` hops, setup at SS / hold at FF (ps)
      - Port registers' spread, SS / FF (ps)
    * - func
-     - +12.2 (``u_slice2``, ``nxt_lane`` into column 9's ``assembly_cur``)
-     - +1.4 (``u_slice2/drain_valid_q``)
-     - +79.6 or more / +4.0, +4.9, +1.4 and +6.5 into ``u_slice0`` to ``u_slice3``
-     - 45.4 / 49.0 (limit 45.5: fails at FF)
+     - +8.4 (``u_slice3``, into column 7's ``nxt_hit``)
+     - +8.5 (``u_ring_node/reg_addr[1]``) / +10.3 (``u_slice3``, column 3's ``stage_tag[2]``)
+     - +8.4 or more / +33.9, +38.3, +29.9 and +25.6 into ``u_slice0`` to ``u_slice3``
+     - 40.3 / 23.0 (limit 45.5)
    * - mbist
-     - +13.1
-     - +1.4
+     - +8.4
+     - +8.5 / +10.3
      - as in func
-     - 45.4 / 49.0 (fails at FF)
+     - 40.3 / 23.0
    * - shift
-     - +39.0 (into ``u_slice3``'s ring-reset synchronizer)
-     - +39.6
-     - as in func
+     - +74.4 (into ``u_slice3``'s ring-reset synchronizer)
+     - +8.5 / +10.4
+     - hold as in func
      - not judged (limit 500)
 
-All figures in this table are from ``release-5``. Setup and hold pass in
-every mode; the port registers fail at FF in func and mbist, and the hop's
-clock skew (above) fails in every mode, so ``make check-timing`` fails.
+All figures in this table are from ``release-6``. Setup, hold and the port
+registers pass in every mode; the hop's clock skew (above) fails in every
+mode, so ``make check-timing`` fails.
 
 The following were not run or not checked:
 

@@ -10,7 +10,99 @@ staging macros) placed four times under a top level (`cr_top`, scheduler, line
 buffer of 8 macros, broadcast, MBIST), 40 SRAMs in all, with memory BIST and
 scan.
 
-![cr_top placed and routed, with its four slices above and the two line-buffer macro groups below (M6 and above left out; run release-5)](runs/img/cr_top_final.png)
+![cr_top placed and routed, with its four slices above and the two line-buffer macro groups below (M6 and above left out; run release-6)](runs/img/cr_top_final.png)
+
+## Release 1.3
+
+Release 1.3 is the layouts and figures of the release run `release-6`:
+`make signoff JOBS=8` from a new clone at `9981084` with `build/` empty,
+started at 12:10 UTC on 2026-12-27 and ended at 16:18 (14,846 s,
+4 h 7 min; make's status 2, from `make check-timing`'s hop window alone). It rebuilt both levels from the RTL to GDS
+with their post-route ECOs, signed each off and ran the project's checks
+(`runs/README.rst`, `runs/logs/release-6.txt`). Function and RTL are those
+of releases 1.1 and 1.2: no RTL changed. Three flow changes since release
+1.2 make it, each tried first on release-5's databases:
+
+- the slice's flow views, on which the top is built and signed off, carry
+  the SDC's derates on their inputs' setup and hold arcs, as the hand-off
+  views do (`scripts/view_shift.tcl`, which both source; DR-18);
+- the slice's global route repairs hold with a 6 ps margin
+  (`CR_GRT_HOLD_MARGIN`; the ECO keeps 10 ps; `trial-grt-hold-1`);
+- the top's ECO balances the register trees against the slices again, on
+  the routed parasitics (`TOP_ECO_SLICE_BALANCE`, `top-eco-balance-1`).
+
+- **`cr_slice` is signed off**: `SIGNOFF PASS cr_slice`, 29 checks: setup
+  +10.6 ps at SS, hold +5.8 ps at SS (`bc_lane_data[101]`, against the
+  40 ps `bc_*` minimum; +9.9 ps at FF), static drop 0.31%, 64.0 mW, cell
+  area 2,957.9 um2.
+- **`cr_top` is signed off in the run**: `SIGNOFF PASS cr_top`, 30
+  checks, the record included. Setup +11.1 ps at SS, hold +10.9 ps at FF
+  (through the derated slice views), port registers within 32.6 ps of
+  their mean at SS (limit 45.45 ps), clock slew 37.8 ps at TT, static drop
+  1.50%, 335.4 mW, cell area 5,835.5 um2. Hold buffers 5,841 at
+  the tree's repair, 1,360 at global route and 95 in the ECO (release-5:
+  3,874, 2,944 and 1,105); the ECO added two `clk` and three `ring_clk`
+  balance buffers and routed in one session.
+- **Flat timing of both levels** (`make check-timing`) meets setup in
+  every mode (+8.4 ps at SS) and hold (+8.5 ps at SS, +10.3 ps at FF;
+  release 1.2: +1.4 ps), and the port registers of both levels lie within
+  40.3 ps (SS) and 23.0 ps (FF) of their mean against 45.5 ps (release
+  1.2: 45.4 and 49.0, a miss at FF). It fails the broadcast hop's window:
+  pairs -49.9 to 15.5 ps apart at SS on all four slices (the stage-2
+  registers now after the capture registers) and 3.5 to 44.5 ps at FF,
+  where `u_slice2` alone exceeds 30 ps (11.7 to 44.5). `make
+  check-timing`, and so `make signoff`, end with a failure on it.
+- **The project's checks in the run**: the four-state reset, the scan
+  shift of each level's chains (12 and 24) and of all 72 chains of the
+  flat routed netlist (123 s), both levels' targets (the slice's
+  utilization 56.94%; SLVT 0% at both levels; channels 10.08 um) and the
+  gate-level MBIST of the flat routed netlist (all 40 macros tested and
+  clean in 5,382 cycles, both forced faults flagged on their own macros,
+  381 s) pass; `make check-timing` fails on the hop window alone.
+- **`make handoff-check`** on these layouts passes (run on `top-views-1`,
+  whose final DEF and netlist at both levels are byte for byte the
+  release's; see `runs/README.rst`): the LEF pins of both levels match their final DEFs,
+  and on the 16 hop checks the hand-off views read hold at most 1.0 ps
+  better than flat timing and setup 9.7 to 19.0 ps worse; at SS they read
+  the hop into `u_slice0` at -4.7 ps setup where flat timing reads
+  +14.3 ps, since they shift each input's setup arc by the largest slew
+  that the top gives that pin.
+
+Release 1.3's targets, from the plan's clock section and the release-1.2
+asks, against `release-6`:
+
+| Target | Required | release-6 | |
+|---|---|---|---|
+| Slice `clk` insertion at SS | under 250 ps mean | 257.9 ps (`measure_targets.tcl` on the SPEF); the slice's tree is release 1.2's | **missed** |
+| Slice `clk` skew at SS | under 50 ps over the flops | 29.9 ps over 1,799 flops | met |
+| Port registers (`bc_*` capture and `col_*`) | within 10 ps of one another at SS and FF | `bc_*` capture registers 264.6 to 290.4 ps at SS (25.8 ps, `slice_capture_clocks.tcl`; 24.3 ps in release 1.2 on the same tree); flat, the slices' and the top's port registers within 40.3 ps (SS) and 23.0 ps (FF) of their mean, limit 45.5 | **missed** (three attempts); the flat window met |
+| Slice utilization | at most 57% (`measure_targets.tcl`), die at most 11,500 um2 | 56.94%; die 11,484 um2 | met |
+| Top `clk` to the slices | one matched structure, stage-2 registers on each slice's last buffer | not in the release: the matched branches are a trial switch (`CR_SLICE_CLOCKS`, off) | **missed** |
+| Broadcast hop window | under 30 ps on every pair, at SS and FF, every mode | -49.9 to 15.5 ps at SS, 3.5 to 44.5 ps at FF (three slices within 30 ps at FF) | **missed** (four attempts) |
+| Top's final balance | on routed parasitics in the ECO | made: two `clk` and three `ring_clk` buffers on the ECO's reading of the routed SPEF | met |
+| Views | flow and hand-off views with the top's pin slews and the derate counted once | both carry the derates on their setup and hold arcs; the hand-off views also the top's pin slews; the flow's views none, since the top is not built when they are written | met for the derate; slews in the hand-off views only |
+| `ring_clk` | ring hold at FF met | flat hold at FF met on every path (+10.3 ps worst); the top's `ring_clk` registers balanced again on the routed parasitics | met |
+
+Before and after, release 1.2 (`release-5`) against release 1.3
+(`release-6`):
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Slice utilization | 57.03% | 56.94% |
+| Slice hold buffers at global route / in the ECO | 298 / 3 | 155 / 9 |
+| Slice sign-off setup at SS / hold | +11.2 ps / +10.2 ps at FF | +10.6 ps / +5.8 ps at SS |
+| Slice cell area (sign-off) | 2,967.8 um2 | 2,957.9 um2 |
+| Top hold buffers (tree repair, global route, ECO) | 3,874, 2,944, 1,105 | 5,841, 1,360, 95 |
+| Top ECO | 1,112 cells, three route sessions | 105 cells, one route session |
+| Top cell area (sign-off) | 5,867.6 um2 | 5,835.5 um2 |
+| Top sign-off setup at SS / hold at FF | +7.5 / +10.5 ps (views without derates) | +11.1 / +10.9 ps (derated views) |
+| Top port registers at SS (sign-off) | 25.2 ps | 32.6 ps |
+| Flat setup at SS / hold | +12.2 ps / +1.4 ps at FF | +8.4 ps / +8.5 ps at SS, +10.3 ps at FF |
+| Flat hop hold at FF, worst slice | +1.4 ps | +25.6 ps |
+| Port registers about their mean, flat, SS / FF | 45.4 / 49.0 ps | 40.3 / 23.0 ps |
+| Hop pairs' skew, flat, SS / FF | 20.9 to 78.5 / 46.5 to 78.4 ps | -49.9 to 15.5 / 3.5 to 44.5 ps |
+| Static drop, slice / top | 0.31% / 1.50% | 0.31% / 1.50% |
+
 
 ## Release 1.2
 
@@ -157,34 +249,34 @@ review or a failing test, named in its commit message.
 
 ## Targets and results
 
-The requirements' targets, against release 1.2. Each figure names its run
-in `runs/README.rst`; `release-5` is the clean run at `afceca3`. Sign-off
+The requirements' targets, against release 1.3. Each figure names its run
+in `runs/README.rst`; `release-6` is the clean run at `9981084`. Sign-off
 figures come from `signoff run` on the routed layout.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 16 of 16 sign-off bench items at both levels | `release-5` |
-| Drain throughput | at least 64 bytes a cycle | 64 (70.4 GB/s at 1.1 GHz) | `release-5` (bench `workload`) |
-| MBIST of all 40 macros | at most 12,000 cycles | 5,382 on the RTL; on the flat routed netlist every macro tested and passing in 5,382 cycles with its flags read over the ring, and both forced faults flagged on their own macros (350 s) | `release-5` (`make check-gate-mbist`) |
-| Coverage | 90% lines and branches | 100% lines and branches at the slice; passes at the top (3 of 3 items) | `release-5` |
-| Mutants | 26 of 30 and 14 of 20 | 90% and 90% at the slice; passes at the top (2 of 2 items) | `release-5` |
-| Slice cells | about 24,000 | 24,765 (synthesis) | `release-5` |
-| Slice die area | at most 11,500 um2 | 11,484 um2 | `release-5` (sign-off goals) |
-| Slice utilization | at most 57% (56%, 1 point of tolerance) | **57.03%, missed** (56.94% and signed off in `trial-grt-hold-1`, not a release run) | `release-5` (`measure_targets.tcl`) |
-| Slice setup / hold | met at SS and FF | +11.2 ps at SS / +10.2 ps at FF | `release-5` (sign-off) |
-| Slice clock | under 250 ps mean insertion and 50 ps of skew at SS | **258.5 ps**, 30.2 ps over 1,799 flops (SPEF); port registers within 14.4 ps of their mean at SS (sign-off, limit 45.45 ps) | `release-5` (`measure_targets.tcl`, sign-off) |
-| Slice static drop | 0.5% | 0.31% | `release-5` (sign-off) |
-| Slice GDS, DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; PASS with `--release` | `release-5` |
-| Top setup / hold | met in every mode at SS and FF | setup +7.5 ps at SS, hold +10.5 ps at FF (sign-off, slices as Liberty views) | `release-5` |
-| Top clock | balanced to the slices' registers | **partly**: port registers within 25.2 ps of their mean at SS (limit 45.45 ps); insertion 522.2 ps mean (499.4 to 547.4 ps), 48.0 ps skew over 6,116 flops; flat, the port registers of both levels within 45.4 ps (SS) and **49.0 ps (FF)** of their mean | `release-5` (sign-off, `measure_targets.tcl`, `make check-timing`) |
-| Channels between slices | at most 12 um | 10.08 um | `release-5` |
-| Static drop, top share | 2.5% | 1.50% | `release-5` (sign-off) |
-| SLVT share | at most 25% | 0% at both levels | `release-5` |
-| Scan chains | 72, none over 450 | 72 (48 in slices, 24 top), longest 266; each level's routed netlist shifts its chains (12 and 24); all 72 chains of the flat routed netlist shift their level's length and pattern | `release-5` |
-| Top GDS and sign-off | SIGNOFF PASS | SIGNOFF PASS after the area record was renewed (`SIGNOFF OPEN` in the run, record only); SIGNOFF PASS, 30 checks, with `--release` | `release-5` |
-| Flat timing, all modes | met | setup +12.2 ps at SS, hold **+1.4 ps** at FF (met; release 1.1: +5.3); port registers within 45.4 ps at SS and **49.0 ps at FF** against 45.5 ps | `release-5` (`make check-timing`) |
-| Broadcast hop clock skew | under 30 ps between the stage-2 registers and the slice registers they launch into (the plan) | **missed**: 20.9 to 78.5 ps at SS, 46.5 to 78.4 ps at FF over 1,957 register pairs a slice | `release-5` (`make check-timing`) |
-| Hand-off views | built by make | every view of both levels; LEF pins match the final DEF; handoff-check passes all 16 hop checks, the views at most 0.5 ps optimistic on hold and 14.3 to 18.3 ps pessimistic on setup (1,010 s, after the run) | `make handoff`, `make handoff-check` in `release-5` |
+| Bench on the RTL | every run passes | 16 of 16 sign-off bench items at both levels | `release-6` |
+| Drain throughput | at least 64 bytes a cycle | 64 (70.4 GB/s at 1.1 GHz) | `release-6` (bench `workload`) |
+| MBIST of all 40 macros | at most 12,000 cycles | 5,382 on the RTL; on the flat routed netlist every macro tested and passing in 5,382 cycles with its flags read over the ring, and both forced faults flagged on their own macros (381 s) | `release-6` (`make check-gate-mbist`) |
+| Coverage | 90% lines and branches | 100% lines and branches at the slice; passes at the top (3 of 3 items) | `release-6` |
+| Mutants | 26 of 30 and 14 of 20 | 90% and 90% at the slice; passes at the top (2 of 2 items) | `release-6` |
+| Slice cells | about 24,000 | 24,765 (synthesis) | `release-6` |
+| Slice die area | at most 11,500 um2 | 11,484 um2 | `release-6` (sign-off goals) |
+| Slice utilization | at most 57% (56%, 1 point of tolerance) | 56.94% | `release-6` (`measure_targets.tcl`) |
+| Slice setup / hold | met at SS and FF | +10.6 ps at SS / +5.8 ps at SS, +9.9 ps at FF | `release-6` (sign-off) |
+| Slice clock | under 250 ps mean insertion and 50 ps of skew at SS | **257.9 ps**, 29.9 ps over 1,799 flops (SPEF); port registers within 14.3 ps of their mean at SS (sign-off, limit 45.45 ps) | `release-6` (`measure_targets.tcl`, sign-off) |
+| Slice static drop | 0.5% | 0.31% | `release-6` (sign-off) |
+| Slice GDS, DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `release-6` |
+| Top setup / hold | met in every mode at SS and FF | setup +11.1 ps at SS, hold +10.9 ps at FF (sign-off, slices as their derated Liberty views) | `release-6` |
+| Top clock | balanced to the slices' registers | port registers within 32.6 ps of their mean at SS (limit 45.45 ps); insertion 582.7 ps mean (560.3 to 615.5 ps), 55.2 ps skew over 6,116 flops; flat, the port registers of both levels within 40.3 ps (SS) and 23.0 ps (FF) of their mean | `release-6` (sign-off, `measure_targets.tcl`, `make check-timing`) |
+| Channels between slices | at most 12 um | 10.08 um | `release-6` |
+| Static drop, top share | 2.5% | 1.50% | `release-6` (sign-off) |
+| SLVT share | at most 25% | 0% at both levels | `release-6` |
+| Scan chains | 72, none over 450 | 72 (48 in slices, 24 top), longest 266; each level's routed netlist shifts its chains (12 and 24); all 72 chains of the flat routed netlist shift their level's length and pattern | `release-6` |
+| Top GDS and sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in the run | `release-6` |
+| Flat timing, all modes | met | setup +8.4 ps at SS, hold +8.5 ps at SS and +10.3 ps at FF; port registers within 40.3 ps at SS and 23.0 ps at FF against 45.5 ps | `release-6` (`make check-timing`) |
+| Broadcast hop clock skew | under 30 ps between the stage-2 registers and the slice registers they launch into (the plan) | **missed**: -49.9 to 15.5 ps at SS, 3.5 to 44.5 ps at FF over 1,957 register pairs a slice | `release-6` (`make check-timing`) |
+| Hand-off views | built by make | every view of both levels; LEF pins match the final DEF; handoff-check passes all 16 hop checks, the views at most 1.0 ps optimistic on hold and 9.7 to 19.0 ps pessimistic on setup (1,001 s) | `make handoff-check` on `top-views-1` (release-6's layouts) |
 
 ## Layout of the repository
 
@@ -226,7 +318,7 @@ KLayout, all as installed on the machine.
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff/`, and their read-back |
 | `make doc-tables` | the pin and scan tables of `doc/integration.rst`, from the final databases |
 
-`make ci` takes about 15 minutes on this machine's 15 cores (863 s and 954 s in two runs on 2026-12-25; 1,607 s on 2026-12-26 at `1dd5451` and 1,370 s at `f28a429`, each beside sign-off runs; 958 s on 2026-12-27 at `ffc918e`, beside release-5). It runs
+`make ci` takes about 15 minutes on this machine's 15 cores (863 s and 954 s in two runs on 2026-12-25; 1,607 s on 2026-12-26 at `1dd5451` and 1,370 s at `f28a429`, each beside sign-off runs; 958 s on 2026-12-27 at `ffc918e`, beside release-5; 974 s at `2cb2f81`, beside release-6). It runs
 sign-off's lock, design, bench, coverage and mutant checks, the
 24- and 48-lane staging runs, the four-state reset simulation, the slice flow
 through placement with its flow and floorplan checks (and the floorplan check
@@ -236,59 +328,63 @@ and sign-off's early checks of both levels, and closes with a line
 
 ## Open items
 
-Each figure names its run. These are release 1.2's misses, each with its
+Each figure names its run. These are release 1.3's misses, each with its
 best figure, its cause and the attempts made.
 
 - **The broadcast hop's clock skew** (the plan's under 30 ps between the
-  stage-2 registers and the slice registers they launch into). Release-5:
-  20.9 to 78.5 ps at SS and 46.5 to 78.4 ps at FF (`make check-timing`),
-  the stage-2 registers early on every pair; the hops meet setup
-  (+79.6 ps or more at SS) and hold (+1.4 ps at FF). The top's tree parts
-  from the slices' branches at the port, so no pair shares a clock path.
-  Attempts: release-3's and release-4's balance of the top's register tree
-  to the slices (12.4 to 97.5 and 15.4 to 76.4 ps at SS); the matched
-  slice branches with the stage-2 registers on them (`CR_SLICE_CLOCKS`,
-  `top-slices-1` and `top-slices-2`: a bound of 33.8 ps at SS and 20.3 ps
-  at FF on the estimate); `top-slices-3`, those branches routed, which
-  stopped in detailed route at 8,875 violations after five iterations
-  (release-4's top: 292) on a placement made without them. A next attempt
-  places the top with the matched branches and keeps the placement's chain
-  order.
+  stage-2 registers and the slice registers they launch into). Release-6:
+  -49.9 to 15.5 ps at SS on all four slices (the stage-2 registers after
+  the capture registers) and 3.5 to 44.5 ps at FF, where `u_slice2` alone
+  is over (11.7 to 44.5 ps; `make check-timing`); release-5: 20.9 to 78.5
+  and 46.5 to 78.4 ps. The hops meet setup (+8.4 ps or more at SS) and
+  hold (+25.6 ps or more at FF). The stage-2 registers hang on the top's
+  register tree, which parts from the slices' branches at the port, and
+  the two sides scale differently between the corners (the slices'
+  registers 0.60 times as late at FF as at SS, the top's tree about 0.53),
+  so that no delay on the top's side brings the means within about 24 ps
+  at both corners. Attempts: release-3's and release-4's balance of the
+  top's register tree to the slices on the placement's estimate; the
+  matched slice branches with the stage-2 registers on them
+  (`CR_SLICE_CLOCKS`, `top-slices-1` to `top-slices-3`: a bound of
+  33.8 ps at SS and 20.3 ps at FF on the estimate, and a detailed route
+  that did not converge on a placement made without them); the balance
+  again on routed parasitics (`top-eco-balance-1`, `release-6`). A next
+  attempt places the top with the matched branches, keeps the
+  placement's chain order, and sets their delay chains at TT so that SS
+  and FF lie either side.
 - **The port registers within 10 ps** (DR-15). The slice's `bc_*` capture
-  registers lie 24.3 ps apart at SS (release-5), after three attempts (the
-  balance on the placement's estimate; again in the ECO on the routed
-  parasitics, `trial-flow-1`; a leaf trim on the routed parasitics,
-  `trial-trim-1`, which widened the window to 34.4 ps). Flat, the port
-  registers of both levels lie within 45.4 ps (SS) and 49.0 ps (FF) of
-  their mean against 45.5 ps, so `make check-timing` fails at FF too: the
-  top's register tree is balanced at SS on the placement's estimate, and
-  its final balance on routed parasitics in the ECO stage is not made.
-- **Flat hold at FF is +1.4 ps** (release 1.1: +5.3 ps), on the broadcast
-  hop into `u_slice2/drain_valid_q`, while the top's sign-off reads
-  +10.5 ps at FF through the slice's flow views. Those views carry neither
-  the SDC's derates nor the top's pin slews on their setup and hold arcs
-  (DR-18; the hand-off views carry both), so the top's flow and its ECO
-  repair the hop's hold against a view that reads it better than flat
-  timing does. Putting the hand-off views' rule into the flow's views is
-  not done.
-- **Slice utilization** 57.03% against at most 57% (release-5), 0.03
-  points over: global route's repair put 259 hold buffers (18.9 um2) on
-  `bc_lane_data`, whose hold it read within the flow's 10 ps margin.
-  Attempts in this release: the slice's own tree, the broadcast minimum of
-  40 ps, chains ordered by clock leaf and a slew margin of 15% (2.22 points
-  of growth after placement in release-3, 0.75 in release-5);
-  `trial-recover-1` (sizing down on paths with slack in the ECO: 2.9 um2
-  for 490 slew misses, rejected); `trial-grt-hold-1` (global route's hold
-  margin at 6 ps, the ECO keeping 10 ps: 56.94%, `SIGNOFF PASS cr_slice`,
-  hold +5.8 ps at SS on `bc_lane_data`), which is a switch
-  (`CR_GRT_HOLD_MARGIN`), off, since no top and no release run has been
-  built on it.
-- **Slice `clk` insertion** 258.5 ps mean at SS against the plan's under
-  250 ps (release-5); release-4 built the same tree at 240.7 ps, and the
-  difference is the root's 100 um net to the spine, which routed slower.
-- **The top's setup at SS** is +7.5 ps at sign-off (release 1.1: +9.2 ps),
-  on a slice's scan output into `scan_out[42]` against its port budget;
-  register to register it is +14.8 ps, and flat +12.2 ps.
+  registers lie 25.8 ps apart at SS (release-6; 24.3 ps in release-5 on
+  the same tree), after three attempts (the balance on the placement's
+  estimate; again in the ECO on the routed parasitics, `trial-flow-1`; a
+  leaf trim on the routed parasitics, `trial-trim-1`, which widened the
+  window to 34.4 ps). Flat, the port registers of both levels lie within
+  40.3 ps (SS) and 23.0 ps (FF) of their mean against 45.5 ps (met).
+- **Slice `clk` insertion** 257.9 ps mean at SS against the plan's under
+  250 ps (release-6; 258.5 in release-5); release-4 built the same tree at
+  240.7 ps, and the difference is the root's 100 um net to the spine,
+  which routed slower.
+- **The flow's slice views carry no pin slews** (DR-18): they carry the
+  derates from release 1.3, but are written before the top is built, so
+  the top's slews at the slice pins are not in them; the hand-off views
+  carry both. On release-6's layouts the top's sign-off through them reads
+  hold at +10.9 ps at FF and flat timing +10.3 ps.
+- **The hand-off views read setup short on two hops at SS**: -4.7 ps into
+  `u_slice0` and -3.7 ps into `u_slice3` (`make handoff-check` on
+  `top-views-1`, release-6's layouts), where flat timing reads +14.3 and
+  +8.4 ps, since each input's setup arc carries the largest slew that the
+  top gives that pin over all four instances. The check passes (it judges
+  the view's optimism only); an integrator timing the tile with these
+  views sees those two paths fail.
+- **The top's hold buffers** rose to 5,841 at the tree's repair (release-5:
+  3,874), since the derated views read the slices' inputs' hold at FF up
+  to 16.7 ps worse at the tree stage, where the slices are balanced on the
+  placement's estimate; the ECO's balance then moves the top's tree about
+  62 ps later at SS and 32 ps at FF, so that many of those buffers are not
+  needed once routed (the hops' hold at FF is +25.6 ps or more). Global
+  route and the ECO added 2,594 fewer than in release-5, 627 fewer hold
+  buffers in all, and the top's cell area is 32.1 um2 smaller
+  (5,835.5 um2). Balancing at the tree stage against a routed estimate of
+  the slices' branch would save most of them; it is not tried.
 - Mutants: survivors at both levels are listed in the sign-off logs and
   argued in `doc/verification.rst`; the pop-credit bit of the sequencer
   (`cr_stage_seq.sv`) that can never decide a fetch is among them.
