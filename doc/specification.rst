@@ -478,8 +478,10 @@ are cleared when a run starts.
 
 Each ring node copies its macros' fail and tested flags into ring-domain
 registers when it sees done, and sets its STATUS.BIST_DONE bit after the copy.
-These copies are reset only by ``ring_rst_n``, and cleared when the node sees a
-new run start, so the main reset that ends MBIST mode keeps them. Wait for
+A node that is out of reset takes the copy whenever it sees done at 1, also
+after a ring reset of its own in MBIST mode. The copies are cleared by
+``ring_rst_n`` and when the node sees a new run start, so the main reset that
+ends MBIST mode keeps them. Wait for
 BIST_DONE at every node before you assert ``rst_n`` to leave MBIST mode.
 
 The run takes 5,120 operation cycles and finishes within 5,200 cycles of the

@@ -94,7 +94,7 @@ them visible, so no check was added.
    * - Mutant
      - Reason
    * - ``cr_collar``: ``bist_tested`` stuck at 1
-     - The ring copy is taken only when done rises, after a complete run, and
+     - The ring copy is taken only while done is 1, after a complete run, and
        a complete run compares every macro, so the flag is 1 whenever it is
        copied.
    * - ``cr_column``: ``assembly_nxt`` bit stuck at 0, and ``stage_start``

@@ -181,11 +181,18 @@ module cr_node_regs (
     .q   (inject_ack_sync)
   );
 
-  // Track the synchronized levels without reset, so that a ring reset alone
-  // drops the copies and does not take them again from a done that is still up.
+  // Clear the trackers while the node's ring end is held in reset, so that a
+  // node out of reset takes the copy whenever it sees done at 1, also after a
+  // ring reset of its own in MBIST mode. In functional mode the main reset
+  // has cleared done, so a ring reset there clears the copies for good.
   always_ff @(posedge ring_clk) begin
-    done_prev <= done_sync;
-    running_prev <= running_sync;
+    if (!ring_end_n) begin
+      done_prev <= 1'b0;
+      running_prev <= 1'b0;
+    end else begin
+      done_prev <= done_sync;
+      running_prev <= running_sync;
+    end
   end
 
   assign done_rise = ring_end_n && done_sync && !done_prev;
