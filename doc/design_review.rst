@@ -84,8 +84,9 @@ First review
      - Injected line-buffer parity errors were never read back, since
        write-through beats are not read again.
      - minor
-     - None in the design. The test uses an interleave group, whose later
-       passes re-read every beat.
+     - None in the design. The test arms the injection after an interleave
+       group's first beats are written, so that the corrupted write is a beat
+       that only its second pass reads.
      - ``parity``
    * - DR-10
      - The top's IR share could not hold with one feed point per bump.

@@ -360,7 +360,8 @@ The chain holds six registers: nodes 0 to 4 and the return register. A byte
 taken at ``ring_in`` at edge ``t`` is on ``ring_out`` from edge ``t + 5``, so
 the next device takes it at edge ``t + 6``. A frame that names no node returns with byte 3 at 0. A read of an
 address that the node does not have returns 0 with the acknowledge set. A
-write to a read-only address has no effect and is acknowledged.
+write to a read-only address, or to one that the node does not have, has no
+effect and is acknowledged.
 
 Ring map
 --------
@@ -399,10 +400,10 @@ below.
    * - 0x01
      - STATUS
      - RO
-     - 0x00
+     - 0x00, bit 2 follows mbist_mode
      - ring_clk
-     - bit 0 BIST_DONE (copy taken), bit 1 BIST_RUNNING, bit 2 MBIST_MODE,
-       bits 7:3 zero
+     - bit 0 BIST_DONE (copy taken), bit 1 BIST_RUNNING (operations being
+       issued), bit 2 MBIST_MODE, bits 7:3 zero
    * - 0x02
      - ERROR
      - RO
@@ -446,7 +447,7 @@ below.
      - 0x00
      - ring_clk, handshake to clk
      - bits 2:0 macro, bit 3 invert data parity, bit 4 invert address parity,
-       bit 7 PENDING. Writing with bit 7 set arms the injection; PENDING reads
+       bits 6:5 read 0, bit 7 PENDING. Writing with bit 7 set arms the injection; PENDING reads
        1 until the write has been made
    * - 0x09
      - SCRATCH
@@ -454,6 +455,10 @@ below.
      - 0x00
      - ring_clk
      - no function; for ring tests
+
+A flag reads 1 on the ring from the fourth ``ring_clk`` edge after it is set.
+A CLEAR acts on the flags within two ``ring_clk`` periods of its node taking
+byte 2.
 
 Where requests meet
 -------------------
@@ -488,6 +493,12 @@ Where requests meet
    * - parity or ERROR flag
      - a flag set and a CLEAR in the same ``clk`` cycle
      - the flag is set (set wins)
+   * - parity or ERROR flag
+     - a CLEAR while the previous CLEAR is still crossing
+     - both act
+   * - CLEAR
+     - acknowledged CLEAR and either reset
+     - the CLEAR has acted
    * - INJECT
      - write while PENDING is 1
      - ignored

@@ -446,9 +446,10 @@ The INJECT register of a ring node arms an inversion of the data parity bit,
 the address parity bit or both on the next write to one chosen macro of that
 node. The request crosses to ``clk`` by a handshake. The bit reads 1 until the
 write has been made. The corrupted word sets the flag when it is next read.
-Line-buffer beats that are only written through are never read again, so you
-raise the eight line-buffer flags with an interleave group, whose passes after
-the first re-read every beat.
+Line-buffer beats that are only written through are never read again. To raise
+a line-buffer flag, arm the injection in an idle router and then send a group
+with its data right behind its descriptor: the beats written before its map is
+loaded are re-read by its first pass.
 
 Memory BIST
 -----------
@@ -504,6 +505,8 @@ Clocks, resets and modes
    * - ``ring_rst_n``
      - ring reset, active low
 
+Stopping a clock is not supported.
+
 .. list-table::
    :header-rows: 1
 
@@ -552,7 +555,8 @@ Reset of one domain alone
      - input FIFO, line buffer pointers, descriptor queue, scheduler, banks and
        maps, broadcast, column outputs, parity and error flags, MBIST flags and
        controller, pending injections, both ends of every crossing
-     - ring registers (SCRATCH, INJECT selection, BIST result copies)
+     - ring registers (SCRATCH, INJECT selection), BIST result copies and
+       STATUS.BIST_DONE
    * - ``ring_rst_n``
      - ring nodes, frames in flight, ring registers, BIST result copies,
        pending injections, both ends of every crossing
@@ -584,7 +588,9 @@ Outputs during reset
        edge after ``rst_n`` falls, once the main reset has crossed into
        ``ring_clk``. A frame in flight then is lost
    * - ``ring_out_valid``
-     - 0 from the second ``ring_clk`` edge after ``ring_rst_n`` falls
+     - 0 from the second ``ring_clk`` edge after ``ring_rst_n`` falls. While
+       ``rst_n`` alone is asserted, a byte already taken leaves ``ring_out`` at
+       its time or not at all
    * - ``scan_out``
      - not defined outside shift mode
 
