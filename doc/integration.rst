@@ -698,7 +698,12 @@ their post-route ECOs. ``runs/README.rst`` records each run.
      - 30
      - none
 
-``signoff/pending`` is empty.
+``signoff/pending`` lists what main still misses: the top's size
+(``cr_top:size``, 32,703 cells at synthesis in release-6 against at most
+21,000 for the planned 14,000), which makes the top's sign-off read SIGNOFF
+OPEN under the current limits, and the broadcast hop window of
+``make check-timing``. Release-6's verdicts above were given while the size
+check's setting was 28,000 cells for the top.
 
 Flat timing of both levels with the sign-off netlists and parasitics
 (``make check-timing``) covers the paths between the levels, which neither

@@ -635,11 +635,14 @@ nearest the planned 24,000 cells a slice:
 and macros aside) came to 34,559 cells at its first synthesis, against the
 planned 14,000. The lane packer takes 12,610 of them (its four-beat queue and
 the 36-lane window shifter), the broadcast registers 5,355 and the line buffer
-4,179. The planned size of the top is corrected to 35,000 cells, and about
-133,000 cells are placed in all. After the window shifter took copied select
-registers and the line buffer's port decision was prepared for both fetch
-outcomes, the top synthesized to 31,655 cells, with 9,409 in the lane packer
-(run top-place-3). Above 32 lanes the stream rate of one beat a
+4,179. After the window shifter took copied select registers and the line
+buffer's port decision was prepared for both fetch outcomes, the top
+synthesized to 31,655 cells, with 9,409 in the lane packer (run top-place-3).
+The top misses its plan of 14,000 cells. It synthesized to 32,703 cells in
+release-6, above the 21,000 that sign-off's size check allows, and the router
+came to about 131,800 cells (4 x 24,765 + 32,703) against about 110,000
+planned. Meeting the plan would take a smaller lane packer and broadcast.
+Above 32 lanes the stream rate of one beat a
 cycle bounds dense staging, so 36 lanes stage contiguous rows as fast as 32 and
 take a row that straddles two beats in one window more often. The bench also
 runs at 24 and 48 lanes.

@@ -14,11 +14,23 @@ scan.
 
 ## Since release 1.3
 
-Release 1.3 (below) is the signed-off release: its layouts are those of
-`release-6` at `9981084`, and both levels also pass `signoff run
---release` on them (run after the release run; `runs/README.rst`). Main
-has changed since in two ways that no release run has built yet:
+Release 1.3 (below) is the latest release: its layouts are those of
+`release-6` at `9981084`. Both levels passed sign-off and `signoff run
+--release` on them while the size check's setting was 48,000 cells for the
+slice and 28,000 for the top, twice the plan. The locked limits now hold
+the planned 24,000 and 14,000. The slice still passes (24,765 cells against
+at most 36,000), and the top's 32,703 cells fail its size check (at most
+21,000), so that miss stands in `signoff/pending` as `cr_top:size` and the
+top's sign-off reads SIGNOFF OPEN on it. Main has changed since in three
+ways that no finished release run has built:
 
+- **MBIST copy after a ring reset** (7a33106). A ring node now takes the
+  copy of its macros' MBIST flags whenever it is out of reset and sees done
+  at 1, also after a `ring_rst_n` of its own in MBIST mode. Before, a ring
+  reset whose release came after done had reached the node left
+  STATUS.BIST_DONE at 0 and BIST_TESTED at 0x00 for good. The change is in
+  `cr_node_regs`, in the top and in each slice, so both levels are laid
+  out again.
 - **Views with the top's pin slews** (DR-18, cfaead4). Both the flow's
   slice views and the hand-off views write each input's setup and hold
   arcs as tables over the input's and the clock pin's slew (6 by 3
@@ -43,14 +55,15 @@ has changed since in two ways that no release run has built yet:
   and hold +7.7 ps at SS and +10.3 ps at FF. Sign-off was not run on that
   trial.
 
-A release run of cfaead4 (`release-7`, without the second change),
+A release run of cfaead4 (`release-7`, with the new views only),
 started at 17:44 UTC on 2026-12-27, signed off both levels on the new
 views (`SIGNOFF PASS cr_slice`, 29 checks; `SIGNOFF PASS cr_top`, 30
 checks, setup +2.7 ps at SS, hold +11.5 ps at FF, 5,864.2 um2); its flat
 timing met setup (+10.6 ps) and hold (+16.2 ps at SS, +10.3 ps at FF) and
 missed the hop window as release-6 did. Its last checks, make's status,
-`handoff-check` and `--release` were not read (`runs/README.rst`), so
-release 1.3 stays the release.
+`handoff-check` and `--release` were not read (`runs/README.rst`). The
+release run `release-8` of 7a33106, with all three changes, started at
+05:36 UTC on 2026-12-28.
 
 ## Release 1.3
 
@@ -304,6 +317,8 @@ figures come from `signoff run` on the routed layout.
 | Coverage | 90% lines and branches | 100% lines and branches at the slice; passes at the top (3 of 3 items) | `release-6` |
 | Mutants | 26 of 30 and 14 of 20 | 90% and 90% at the slice; passes at the top (2 of 2 items) | `release-6` |
 | Slice cells | about 24,000 | 24,765 (synthesis) | `release-6` |
+| Top cells (the top's own logic) | about 14,000 (sign-off's `size` passes at most 21,000) | **32,703** (synthesis), missed; `cr_top:size` in `signoff/pending` | `release-6` |
+| Cells in all | about 110,000 | **about 131,800** (4 x 24,765 + 32,703, synthesis), missed | `release-6` |
 | Slice die area | at most 11,500 um2 | 11,484 um2 | `release-6` (sign-off goals) |
 | Slice utilization | at most 57% (56%, 1 point of tolerance) | 56.94% | `release-6` (`measure_targets.tcl`) |
 | Slice setup / hold | met at SS and FF | +10.6 ps at SS / +5.8 ps at SS, +9.9 ps at FF | `release-6` (sign-off) |
@@ -316,7 +331,7 @@ figures come from `signoff run` on the routed layout.
 | Static drop, top share | 2.5% | 1.50% | `release-6` (sign-off) |
 | SLVT share | at most 25% | 0% at both levels | `release-6` |
 | Scan chains | 72, none over 450 | 72 (48 in slices, 24 top), longest 266; each level's routed netlist shifts its chains (12 and 24); all 72 chains of the flat routed netlist shift their level's length and pattern | `release-6` |
-| Top GDS and sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in the run | `release-6` |
+| Top GDS and sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in the run, when the size check's setting was 28,000 cells; against the planned 14,000 its `size` check fails and stands in `signoff/pending` | `release-6` |
 | Flat timing, all modes | met | setup +8.4 ps at SS, hold +8.5 ps at SS and +10.3 ps at FF; port registers within 40.3 ps at SS and 23.0 ps at FF against 45.5 ps | `release-6` (`make check-timing`) |
 | Broadcast hop clock skew | under 30 ps between the stage-2 registers and the slice registers they launch into (the plan) | **missed**: -49.9 to 15.5 ps at SS, 3.5 to 44.5 ps at FF over 1,957 register pairs a slice | `release-6` (`make check-timing`) |
 | Hand-off views | built by make | every view of both levels; LEF pins match the final DEF; handoff-check passes all 16 hop checks, the views at most 1.0 ps optimistic on hold and 9.7 to 19.0 ps pessimistic on setup (1,001 s) | `make handoff-check` on `top-views-1` (release-6's layouts) |
