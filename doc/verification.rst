@@ -22,7 +22,11 @@ Runs
        pass on consecutive cycles; prints ``FIGURE drain_bytes_per_cycle``
    * - ``mbist``
      - March C- on all 40 macros, results read over the ring after the
-       mode-exit reset; prints ``FIGURE mbist_cycles``
+       mode-exit reset; prints ``FIGURE mbist_cycles``. Then a second run with
+       ``ring_rst_n`` alone asserted 5,120 cycles after the release, across
+       the end of the run, and again after it: STATUS polled until BIST_DONE
+       is 1 at every node, then 0x05, BIST_FAIL 0x00 and BIST_TESTED 0xFF.
+       ``+test=mbist_ring_reset`` runs that part alone
    * - ``mbist_fault``
      - a stuck bit in ``u_linebuf.u_ram3`` and one in
        ``u_slice2.u_bank_b.u_ram1``: exactly those fail bits set
