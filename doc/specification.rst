@@ -276,13 +276,15 @@ the packer at least one a cycle:
      - T = max(R, ceil(R x B / L))
      - max(R, ceil(R x B / 32)) - 1 <= T <= max(R, ceil(R x B / 32)) + 2
    * - with gaps (w < B), w <= L
-     - T = R
+     - T = R for B <= 32, otherwise max(R, M - k) <= T <= max(R, M - k) + 1
      - R <= T <= R x ceil((w + 31) / 32) + 1
    * - with gaps, w > L
      - T <= R x ceil((w + 31) / L)
      - T <= R x ceil((w + 31) / 32)
 
-Above 32 lanes the fetch of one beat a cycle limits the rate. A dense pass at 24
+``M`` is the number of beats that hold a byte the pass needs, and ``k`` is 1
+when the first window needs two beats (see Observing the staging time). Above
+32 lanes the fetch of one beat a cycle limits the rate. A dense pass at 24
 lanes therefore stages a third longer than at 32 lanes. Examples at ``R = 128``
 (the largest legal ``R`` for ``B = 64``):
 
@@ -342,8 +344,10 @@ completes, moves as follows.
      - row at the column ports
 
 So the row is at the column ports 10 edges after its last beat is accepted.
-A row that needs two windows (a row of more than ``NUM_LANES`` bytes) takes one
-edge more for each further window.
+A row that needs more than one window takes one edge more for each window after
+the first one that needs its last beat. Below 32 lanes, a row that spans three
+beats arriving one a cycle can take one edge more than that (11 edges at 24
+lanes for 49 to 64 bytes that start 16 bytes into a beat).
 
 Observing the staging time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,9 +377,14 @@ of pass ``n + 1``. When the next bank is full in time, the array sees no idle
 cycle between passes. A bank is free again in the cycle after its last drain
 read is launched, and the next pass may stage into it from then on.
 
-The map of a pass is generated in 64 cycles, one column a cycle, into the
-slices' next-map registers. It is generated while the previous pass stages, and
-becomes the staging map when the pass starts. A pass starts staging when the
+The scheduler checks a descriptor and cuts its first pass in 22 cycles, and then
+generates the pass's map in 64 cycles, one column a cycle, into the slices'
+next-map registers. In an idle router the map is loaded 86 cycles after its
+descriptor is accepted, whatever the descriptor and the lane count. The next
+pass's map is generated while a pass stages and is loaded 72 cycles after that
+pass starts (68 for the next interleave pass of the same row set), so passes
+start at least 73 cycles apart (69). The map becomes the staging map when its
+pass starts. A pass starts staging when the
 previous pass has finished staging, its bank is free and its map is loaded.
 
 Read path
