@@ -28,12 +28,22 @@ SLICE_ECO_CLOCK_BALANCE ?= 0
 SLICE_ECO_PORT_TRIM ?= 0
 ECO_SLEW_MARGIN ?= 15
 ECO_CAP_MARGIN ?= 15
-# 1 repairs slew and capacitance with those margins before timing. Off in
-# the slice, which reaches the ECO with no miss: the buffers that it made
-# carry no parasitics in the ECO, and one cost 27 ps of setup once routed
-# (release-4).
-SLICE_ECO_REPAIR_DESIGN ?= 0
+# 1 repairs slew and capacitance with those margins before timing. The
+# slice repairs only its misses, with no margin: the buffers that repair
+# makes carry no parasitics in the ECO, and one cost 27 ps of setup once
+# routed (release-4), while release-8's slice reached the ECO with one pin
+# at 339 ps of slew at SS (_42470_/B, limit 320).
+SLICE_ECO_REPAIR_DESIGN ?= 1
+SLICE_ECO_SLEW_MARGIN ?= 0
+SLICE_ECO_CAP_MARGIN ?= 0
 TOP_ECO_REPAIR_DESIGN ?= 1
+# A distance in um beyond which a ring_clk leaf's loads get a buffer beside
+# the leaf's driver, where the leaf also clocks registers near it (0: off;
+# cr_buffer_far_loads in flow/lib/clock_far_loads.tcl). In release-8's
+# slice the two leaves with loads beyond 50 um reached 69 and 78 um, and
+# one of them slowed its near registers' clock edges over the limit; the
+# leaves whose far loads lay 30 to 32 um away read at most 52.8 ps at SS.
+SLICE_ECO_CLOCK_FAR_LOADS ?= 50
 # A percentage of the paths with setup slack on which to size cells down
 # after setup repair, to recover area on the routed parasitics (off: on
 # trial-fix-1's 6_final, 50 resized 289 cells for 2.9 um2 and left 490
@@ -109,7 +119,8 @@ eco_flow = $(MAKE) -C $(FLOW_HOME) \
 # and capacitance, $(13) the percentage of paths on which to recover area,
 # $(14) 1 to balance the top's register tree against the slices again,
 # $(15) the cell for the top's register-tree chain and its balance buffers
-# (empty: the chain keeps its cells)
+# (empty: the chain keeps its cells), $(16) the distance beyond which a
+# ring_clk leaf's loads get a buffer beside its driver (0: off)
 #
 # The detailed route runs in sessions of its own from the globally routed
 # database. When one stops on DRT-1231 (a pin without an access point) or
@@ -122,7 +133,7 @@ define eco_stage
 	ECO_SPEF_SLOW=$(3) ECO_SPEF_FAST=$(4) \
 	ECO_SETUP_MARGIN=$(5) ECO_HOLD_MARGIN=$(6) ECO_HOLD_PORT_NETS=$(8) ECO_CLOCK_BALANCE=$(9) \
 	ECO_SETUP_SEQUENCE=$(10) ECO_PORT_TRIM=$(11) ECO_REPAIR_DESIGN=$(12) ECO_RECOVER_AREA=$(13) \
-	ECO_SLICE_BALANCE=$(14) ECO_CHAIN_CELL=$(15) \
+	ECO_SLICE_BALANCE=$(14) ECO_CHAIN_CELL=$(15) ECO_CLOCK_FAR_LOADS=$(16) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	$(call eco_flow,$(1),$(2),$(7)) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco
 	list=$(2)/results/eco/6_eco_route_list.txt; : > $$list; round=1; \
@@ -151,8 +162,10 @@ slice-eco: $(SLICE_ECO_WORK)/results/6_eco.odb
 
 top-eco: $(TOP_ECO_WORK)/results/6_eco.odb
 
-$(SLICE_ECO_WORK)/results/6_eco.odb: $(SLICE_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(ECO_PROJECT_DIR)/flow/lib/clock_tree.tcl
-	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_slice/config.mk,$(SLICE_ECO_WORK),$(SLICE_ECO_SPEF_SLOW),$(SLICE_ECO_SPEF_FAST),$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN),$(SLICE_ECO_THREADS),0,$(SLICE_ECO_CLOCK_BALANCE),$(SLICE_ECO_SETUP_SEQUENCE),$(SLICE_ECO_PORT_TRIM),$(SLICE_ECO_REPAIR_DESIGN),$(SLICE_ECO_RECOVER_AREA),0)
+$(SLICE_ECO_WORK)/results/6_eco.odb: ECO_SLEW_MARGIN = $(SLICE_ECO_SLEW_MARGIN)
+$(SLICE_ECO_WORK)/results/6_eco.odb: ECO_CAP_MARGIN = $(SLICE_ECO_CAP_MARGIN)
+$(SLICE_ECO_WORK)/results/6_eco.odb: $(SLICE_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(ECO_PROJECT_DIR)/flow/lib/clock_tree.tcl $(ECO_PROJECT_DIR)/flow/lib/clock_far_loads.tcl
+	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_slice/config.mk,$(SLICE_ECO_WORK),$(SLICE_ECO_SPEF_SLOW),$(SLICE_ECO_SPEF_FAST),$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN),$(SLICE_ECO_THREADS),0,$(SLICE_ECO_CLOCK_BALANCE),$(SLICE_ECO_SETUP_SEQUENCE),$(SLICE_ECO_PORT_TRIM),$(SLICE_ECO_REPAIR_DESIGN),$(SLICE_ECO_RECOVER_AREA),0,,$(SLICE_ECO_CLOCK_FAR_LOADS))
 
 $(TOP_ECO_WORK)/results/6_eco.odb: $(TOP_ECO_WORK)/results/6_final.odb $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(ECO_PROJECT_DIR)/flow/cr_top/clock_balance.tcl
 	$(call eco_stage,$(ECO_PROJECT_DIR)/flow/cr_top/config.mk,$(TOP_ECO_WORK),$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_THREADS),1,0,,0,$(TOP_ECO_REPAIR_DESIGN),$(TOP_ECO_RECOVER_AREA),$(TOP_ECO_SLICE_BALANCE),$(TOP_ECO_CHAIN_CELL))

@@ -48,8 +48,11 @@ proc view_path_slack {port kind} {
   return [get_property [lindex $ends 0] slack]
 }
 
-# the same from the port's slack, which is read a dozen times faster; the
-# two are compared on every input at the plain point below
+# The same from the port's slack, which is read a dozen times faster. The
+# two are compared on every input at the plain point below, to 0.01 ps:
+# OpenSTA keeps times in single precision, and ring_in_data[5]'s setup
+# slack of 4,841.65 ps read 0.0015 ps apart the two ways (three steps of
+# the last bit) in release-8's slice after its ECO's far-load buffer.
 proc view_slack {port kind} {
   set slack [get_property $port [expr {$kind eq "max" ? "slack_max" : "slack_min"}]]
   if {![string is double -strict $slack] || abs($slack) > 1e20} {
@@ -183,7 +186,7 @@ foreach port $data_ports {
   foreach {kind type} {max setup min hold} {
     set plain [view_slack [get_ports $port] $kind]
     set path [view_path_slack [get_ports $port] $kind]
-    if {($plain eq "") != ($path eq "") || ($plain ne "" && abs($plain - $path) > 0.001)} {
+    if {($plain eq "") != ($path eq "") || ($plain ne "" && abs($plain - $path) > 0.01)} {
       error "$view_tag: $port's $type slack reads '$plain' from the port and '$path' from its worst path"
     }
     incr compared

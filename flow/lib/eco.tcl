@@ -157,6 +157,16 @@ if {[env_var_exists_and_non_empty ECO_SLICE_BALANCE] && $::env(ECO_SLICE_BALANCE
   eco_timing balanced
 }
 
+# With ECO_CLOCK_FAR_LOADS set to a distance in um (the slice's
+# SLICE_ECO_CLOCK_FAR_LOADS), buffer the far loads of each ring_clk leaf
+# beside its driver. The new nets carry no parasitics here, so their wires
+# are seen only once routed.
+if {[env_var_exists_and_non_empty ECO_CLOCK_FAR_LOADS] && $::env(ECO_CLOCK_FAR_LOADS) > 0} {
+  source $::env(CR_FLOW_DIR)/lib/clock_far_loads.tcl
+  cr_buffer_far_loads clknet_*ring_clk $::env(ECO_CLOCK_FAR_LOADS) BUFx12_ASAP7_75t_R
+  eco_timing far
+}
+
 # With ECO_CLOCK_BALANCE set, size the register tree's drivers again on the
 # routed parasitics (off in the flow, SLICE_ECO_CLOCK_BALANCE). The tree was
 # balanced on placement estimates, and its leaves came out 5.8 ps apart
