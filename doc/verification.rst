@@ -26,6 +26,8 @@ Runs
        ``ring_rst_n`` alone asserted 5,120 cycles after the release, across
        the end of the run, and again after it: STATUS polled until BIST_DONE
        is 1 at every node, then 0x05, BIST_FAIL 0x00 and BIST_TESTED 0xFF.
+       Last, ``rst_n`` alone starts a new run in MBIST mode: STATUS 0x06 and
+       BIST_TESTED 0x00 while it runs, then the same copies.
        ``+test=mbist_ring_reset`` runs that part alone
    * - ``mbist_fault``
      - a stuck bit in ``u_linebuf.u_ram3`` and one in
@@ -102,11 +104,24 @@ them visible, so no check was added.
        a complete run compares every macro, so the flag is 1 whenever it is
        copied.
    * - ``cr_column``: ``assembly_nxt`` bit stuck at 0, and ``stage_start``
-       stuck at 1 in the select of the next row
+       stuck at 1 or at 0 in the select of the next row
      - A window that captures a byte of the next row also completes the row in
        progress, so the byte goes straight into the current row's register and
        ``assembly_nxt`` is 0 whenever it is read. An instrumented copy saw no
        other case in any run at 24, 36 or 48 lanes.
+   * - ``cr_collar``: one bit of the MBIST background stuck at 1
+     - The write and the compare take the same word, and March C- still
+       writes and reads both values in every cell, so a stuck bit is caught
+       as before.
+   * - ``cr_collar``: ``ram_ce`` stuck at 1
+     - The macro then reads every idle cycle, and nothing uses its output
+       except in the cycle after a real read, whose address is the same.
+       Only the power differs.
+   * - ``cr_node_regs``: ``!running_prev`` stuck at 1 in ``running_rise``
+     - The copies are then cleared in every ``ring_clk`` cycle while the run
+       is seen, not only in the first. They are clear then in either case,
+       and the copy is taken only after BIST_RUNNING has fallen, about 16
+       ``clk`` cycles before done.
    * - ``cr_node_regs``: ``clk_end_ring_sync`` stuck at 1 in slice 3
      - Node 4 leaves reset about two ``ring_clk`` edges early, while node 3 is
        still in reset and ``ring_in_ready`` is low, so it only passes zeros.
@@ -143,6 +158,11 @@ Known weaknesses
 - Not tested: a CLEAR and a flag set in the same cycle, an INJECT write while
   PENDING is 1, a BIST copy and a ring read in the same cycle, a stream whose
   beat count breaks the rule.
+- The MBIST ring-reset part asserts ``ring_rst_n`` at one time only, about
+  20 cycles before done, from one seed. The clearing of BIST_FAIL at a new
+  run start is not seen, since the copy is 0x00 before and after, and a
+  stale BIST_DONE would end its poll at once (the read 1,000 cycles into
+  the run catches that case).
 - Bits 13 to 15 of ``N`` are exercised only by dropped groups; a legal group
   with one of them set needs 8,192 rows or more.
 - Gate-level runs of the top's netlist have not been made, because the top
