@@ -675,9 +675,11 @@ release run has yet built the top on the new views.
 Sign-off status
 ---------------
 
-Both levels are signed off from the release run ``release-6``: a clean
-``make signoff`` at 9981084 that rebuilt both levels from the RTL with
-their post-route ECOs. ``runs/README.rst`` records each run.
+The current layouts are those of ``release-8``. The slice is signed off.
+The top's sign-off reads SIGNOFF OPEN on its size alone, so the design is
+not signed off. ``runs/README.rst`` records how the layouts were made: the
+slice's post-route ECO was run again after the release run, and the top was
+built on the slice views from before that step.
 
 .. list-table::
    :header-rows: 1
@@ -688,22 +690,27 @@ their post-route ECOs. ``runs/README.rst`` records each run.
      - Checks passed
      - Open
    * - ``cr_slice``
-     - ``release-6``
+     - ``release-8``
      - SIGNOFF PASS
-     - 29
+     - 28
      - none
    * - ``cr_top``
-     - ``release-6``
-     - SIGNOFF PASS
-     - 30
-     - none
+     - ``release-8``
+     - SIGNOFF OPEN
+     - 27
+     - ``cr_top:size``
 
-``signoff/pending`` lists what main still misses: the top's size
-(``cr_top:size``, 32,703 cells at synthesis in release-6 against at most
-21,000 for the planned 14,000), which makes the top's sign-off read SIGNOFF
-OPEN under the current limits, and the broadcast hop window of
-``make check-timing``. Release-6's verdicts above were given while the size
-check's setting was 28,000 cells for the top.
+``signoff/pending`` lists what main misses: the top's size
+(``cr_top:size``, 32,715 cells at synthesis in release-8 against at most
+21,000 for the planned 14,000) and the broadcast hop window of
+``make check-timing`` (pairs -21.5 to 71.2 ps apart at SS and 2.7 to
+58.4 ps at FF in release-8, against 30 ps). Release 1.3 (``release-6``)
+passed sign-off at both levels while the size check's setting was 28,000
+cells for the top.
+
+The figures below that name ``release-6`` are those of release 1.3's
+layouts and have not been measured again on release-8's, except where a
+row names release-8.
 
 Flat timing of both levels with the sign-off netlists and parasitics
 (``make check-timing``) covers the paths between the levels, which neither

@@ -10,60 +10,58 @@ staging macros) placed four times under a top level (`cr_top`, scheduler, line
 buffer of 8 macros, broadcast, MBIST), 40 SRAMs in all, with memory BIST and
 scan.
 
-![cr_top placed and routed, with its four slices above and the two line-buffer macro groups below (M6 and above left out; run release-6)](runs/img/cr_top_final.png)
+![cr_top placed and routed, with its four slices above and the two line-buffer macro groups below (M6 and above left out; run release-8)](runs/img/cr_top_final.png)
 
-## Since release 1.3
+## Current layouts: release-8 (not signed off)
 
-Release 1.3 (below) is the latest release: its layouts are those of
-`release-6` at `9981084`. Both levels passed sign-off and `signoff run
---release` on them while the size check's setting was 48,000 cells for the
-slice and 28,000 for the top, twice the plan. The locked limits now hold
-the planned 24,000 and 14,000. The slice still passes (24,765 cells against
-at most 36,000), and the top's 32,703 cells fail its size check (at most
-21,000), so that miss stands in `signoff/pending` as `cr_top:size` and the
-top's sign-off reads SIGNOFF OPEN on it. Main has changed since in three
-ways that no finished release run has built:
+Main's layouts are those of `release-8` (`runs/README.rst`,
+`runs/logs/release-8.txt`). `make signoff JOBS=8` ran from a new clone at
+`7a33106` with `build/` empty from 05:36 UTC on 2026-12-28. Its slice
+failed sign-off on one leaf's clock slew and one pin's slew, so the
+slice's post-route ECO gained two steps (f16265e) and was run again on
+that run's `6_final` in a copy of its build, with the views and the
+slice's sign-off after it. The top is the run's own, built on the slice
+views from before that ECO step, with its GDS merged again with the new
+slice GDS and signed off beside the new slice at 21cc416. A clean
+`make signoff` at main would build the top on the new views; that has
+not been run.
 
-- **MBIST copy after a ring reset** (7a33106). A ring node now takes the
-  copy of its macros' MBIST flags whenever it is out of reset and sees done
-  at 1, also after a `ring_rst_n` of its own in MBIST mode. Before, a ring
-  reset whose release came after done had reached the node left
-  STATUS.BIST_DONE at 0 and BIST_TESTED at 0x00 for good. The change is in
-  `cr_node_regs`, in the top and in each slice, so both levels are laid
-  out again.
-- **Views with the top's pin slews** (DR-18, cfaead4). Both the flow's
-  slice views and the hand-off views write each input's setup and hold
-  arcs as tables over the input's and the clock pin's slew (6 by 3
-  points), with the SDC's derates, and give each input its net's
-  capacitance range for each edge (`scripts/view_shift.tcl`). On
-  release-6's layouts (`views-tables-1`): the hand-off views read every
-  hop hold within 0.2 ps of flat timing and none better, and their setups
-  8.6 to 17.7 ps worse; the top's sign-off through the new flow views reads
-  setup -3.5 ps at SS on the hop into `u_slice3/bc_win_nxt[3]` (flat
-  timing +8.4 ps), since a view lumps the slice's 18 fF of wire between
-  that pin and its input buffer at the pin. A top built on these views
-  repairs those paths in its flow; none has been built yet.
-- **The top's register-tree chain in LVT cells** (`TOP_ECO_CHAIN_CELL`,
-  2af32e2). The top's ECO gives the buffers between the slices' fork and
-  its register tree, and the balance buffers it adds there, the LVT
-  BUFx12. The hop's two sides shared only the port and scaled 0.52
-  against 0.62 between SS and FF (`whatif-lvt-1`); on release-6's routed
-  top with the switch (`top-eco-lvt-1`, flat timing of the flow's
-  extraction) three slices meet the 30 ps hop window at SS and FF in every
-  mode, `u_slice2` misses it (-4.5 to 44.1 ps at SS), the port registers
-  lie within 22.9 / 23.7 ps of their mean, flat setup is +10.6 ps at SS
-  and hold +7.7 ps at SS and +10.3 ps at FF. Sign-off was not run on that
-  trial.
+- **RTL**: a ring node now takes the copy of its macros' MBIST flags
+  whenever it is out of reset and sees done at 1, also after a
+  `ring_rst_n` of its own in MBIST mode (7a33106). Before, a ring reset
+  whose release came after done had reached the node left
+  STATUS.BIST_DONE at 0 and BIST_TESTED at 0x00 for good. The bench's
+  `mbist` run now also asserts `ring_rst_n` alone across the end of a
+  run, after it, and `rst_n` alone in MBIST mode; it fails on the old
+  RTL.
+- **`cr_slice`: SIGNOFF PASS**, 28 checks (the record included), with the
+  final bench: setup +8.0 ps at SS, hold +10.1 ps, 2,933.1 um2,
+  63.9 mW; utilization 56.88%, `clk` insertion 249.1 ps mean and 42.9 ps
+  of skew at SS (`measure_targets.tcl`).
+- **`cr_top`: SIGNOFF OPEN** on `cr_top:size` alone (32,715 cells at
+  synthesis): SIGNOFF OPEN on `cr_top:size` alone; 27 checks passed, among them drc, lvs, ir and the record; setup +9.8 ps at SS, hold +11.2 ps, 5,887.7 um2, 335.2 mW; the size check counts 30,042 cells, buffers and ties aside, against at most 21,000.
+- **Flat timing** (`make check-timing`, every mode): setup +5.2 ps at SS,
+  hold +27.5 ps at SS and +10.1 ps at FF, hop setups +47.9 ps and hop
+  holds +21.2 ps or more, port registers within 32.9 ps (SS) and
+  29.2 ps (FF) of their mean against 45.5 ps. The broadcast hop window is
+  missed: pairs -21.5 to 71.2 ps apart at SS and 2.7 to 58.4 ps at FF,
+  against 30 ps, so `make check-timing` fails on it (`signoff/pending`).
+- **Project checks**: the four-state reset, the scan shift of each level's chains
+  (12 and 24) and of all 72 chains of the flat routed netlist (156 s), both
+  levels' targets (`measure_targets.tcl`) and the gate-level MBIST of the
+  flat routed netlist (all 40 macros tested and clean, both forced faults
+  flagged on their own macros, the ring-reset parts included, 542 s) pass;
+  `make check-timing` fails on the hop window alone (`make signoff-checks`
+  in the copy of the build).
+- **Not rebuilt for these layouts**: the hand-off views (`make handoff`,
+  `make handoff-check`) and the pin and scan tables of
+  `doc/integration.rst`, which are still those of release 1.2's and
+  release 1.3's layouts.
 
-A release run of cfaead4 (`release-7`, with the new views only),
-started at 17:44 UTC on 2026-12-27, signed off both levels on the new
-views (`SIGNOFF PASS cr_slice`, 29 checks; `SIGNOFF PASS cr_top`, 30
-checks, setup +2.7 ps at SS, hold +11.5 ps at FF, 5,864.2 um2); its flat
-timing met setup (+10.6 ps) and hold (+16.2 ps at SS, +10.3 ps at FF) and
-missed the hop window as release-6 did. Its last checks, make's status,
-`handoff-check` and `--release` were not read (`runs/README.rst`). The
-release run `release-8` of 7a33106, with all three changes, started at
-05:36 UTC on 2026-12-28.
+Release 1.3 (below) is the last signed-off release. Both its levels
+passed sign-off while the size check's setting was 48,000 cells for the
+slice and 28,000 for the top, twice the plan; against the locked 14,000
+its top's 32,703 cells fail that check.
 
 ## Release 1.3
 
@@ -305,7 +303,8 @@ review or a failing test, named in its commit message.
 
 ## Targets and results
 
-The requirements' targets, against release 1.3. Each figure names its run
+The requirements' targets, against release 1.3; release-8's figures are in
+the section on the current layouts above. Each figure names its run
 in `runs/README.rst`; `release-6` is the clean run at `9981084`. Sign-off
 figures come from `signoff run` on the routed layout.
 
@@ -408,14 +407,19 @@ since on main.
   the balance again on routed parasitics (`top-eco-balance-1`,
   `release-6`); and the chain and its balance buffers in LVT cells in the
   ECO (`top-eco-lvt-1`, on release-6's routed top, on in the flow from
-  2af32e2 but not in a release run): the corner gap falls to 8.6 ps in the
+  2af32e2, first built in release-8): the corner gap falls to 8.6 ps in the
   what-if, and once routed three slices meet the window at SS and FF in
   every mode (-21.2 to 16.8 ps and 4.8 to 28.8 ps). `u_slice2` still
   misses it (-4.5 to 44.1 ps at SS, 13.0 to 45.8 ps at FF): eleven of its
   371 stage-2 registers hang on four leaves of another subtree
-  (`clkbuf_5_29_0_clk_regs`), 20 to 37 ps after the rest. Next: a release
-  run with the switch, and those eleven registers moved onto their own
-  group's leaves.
+  (`clkbuf_5_29_0_clk_regs`), 20 to 37 ps after the rest. Not tried: those
+  registers moved onto their own group's leaves.
+  Release-8 built the top with the switch: the stage-2 registers now
+  arrive alike at every slice (546.8 to 574.5 ps at SS), but each slice's
+  capture registers spread over about 42 ps with that slice's wider skew
+  (42.9 ps), so the pairs lie -21.5 to 71.2 ps apart at SS and 2.7 to
+  58.4 ps at FF (`make check-timing`); the hops meet setup (+47.9 ps) and
+  hold (+21.2 ps).
 - **The port registers within 10 ps** (DR-15). The slice's `bc_*` capture
   registers lie 25.8 ps apart at SS (release-6; 24.3 ps in release-5 on
   the same tree), after three attempts (the balance on the placement's
@@ -424,7 +428,8 @@ since on main.
   window to 34.4 ps). Flat, the port registers of both levels lie within
   40.3 ps (SS) and 23.0 ps (FF) of their mean against 45.5 ps (met).
 - **Slice `clk` insertion** 257.9 ps mean at SS against the plan's under
-  250 ps (release-6; 258.5 in release-5); release-4 built the same tree at
+  250 ps (release-6; 258.5 in release-5; 249.1 ps with 42.9 ps of skew in
+  release-8, whose synthesis and placement differ); release-4 built the same tree at
   240.7 ps, and the difference is the root's 100 um net to the spine,
   which routed slower. That net already runs on M5 and M6 (116.2 um, 107 um
   of it on those two; release-6's final database): the root buffer stands
