@@ -105,6 +105,8 @@ export MACRO_ROWS_HALO_X = 1
 # macro's obstruction (12 shorts on M2), in top-route-5.
 export MACRO_ROWS_HALO_Y = 0.2
 export FASTROUTE_TCL = $(FLOW_DIR)/cr_top/fastroute.tcl
+# global route's own layer adjustments (flow/cr_top/pre_grt.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cr_top/pre_grt.tcl
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/cr_top/pdn.tcl
