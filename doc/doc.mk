@@ -6,8 +6,8 @@ DOC_WORK := build/doc
 # final layouts and the runs in runs/README.rst that made them
 DOC_SLICE_RESULTS ?= build/cr_slice/results
 DOC_TOP_RESULTS ?= build/cr_top/results
-DOC_SLICE_RUN ?= release-5
-DOC_TOP_RUN ?= release-5
+DOC_SLICE_RUN ?= release-9
+DOC_TOP_RUN ?= release-9
 
 .PHONY: doc-tables doc-pins doc-scan doc-selftest
 
