@@ -249,34 +249,31 @@ budget.
      - FF (ps)
      - Run
    * - ``act_*`` and ``col_*`` registers of both levels together, mean (spread about it)
-     - 562.8 (40.3)
-     - 321.8 (23.0)
-     - ``release-6``, ``make check-timing``
-   * - ``cr_top``'s own 575 ``clk`` port registers, mean (spread about it)
-     - 582.7 (32.6)
-     - 312.9 (23.0)
-     - ``release-6``, sign-off's clocks check
-   * - each slice's 974 ``clk`` port registers from its own pin, mean (spread about it)
-     - 257.9 (14.3)
-     - 159.6 (6.2)
-     - ``release-6``, the slice's sign-off
+     - 566.5 (35.3)
+     - 326.8 (30.8)
+     - ``release-9``, ``make check-timing``
+   * - ``cr_top``'s own ``clk`` port registers, mean (spread about it)
+     - 550.1 (16.7)
+     - 308.8 (12.9)
+     - ``release-9``, sign-off's clocks check
+   * - each slice's 972 ``clk`` port registers from its own pin, mean (spread about it)
+     - 249.1 (23.1)
+     - 152.6 (14.0)
+     - ``release-9``, the slice's sign-off
 
 The spread of the port registers about their mean may be at most 45.5 ps on
-``clk`` (5% of the period) and 250 ps on ``ring_clk``. In release-6 it is
-40.3 ps at SS and 23.0 ps at FF, within the limit at both corners: the
-top's ECO balances its register trees against the slices again on the
-routed parasitics (release-5, balanced on the placement's estimate alone,
-read 45.4 and 49.0 ps). Each level's own port registers are within the
-limit at both corners (sign-off's clocks check). Flat timing was not run
-at TT. Over all 6,116 flops of the top, the ``clk`` insertion at SS is
-582.7 ps on average (560.3 to 615.5 ps) with 55.2 ps of skew, and over the
-slice's 1,799 flops 257.9 ps with 29.9 ps of skew (release-6,
-``scripts/measure_targets.tcl`` on the SPEF; release-5: 522.2 and 48.0 ps
-at the top, 258.5 and 30.2 ps in the slice). The slice's views give
-267.2 ps at SS from the ``clk`` pin to its flip-flops
-(``cr_slice_slow.insertion``; 295.6 ps in release-3). Sign-off limits the
-slew at every clock pin to 60 ps at TT, and both levels meet it (37.8 ps
-at the top, 49.5 ps in the slice).
+``clk`` (5% of the period) and 250 ps on ``ring_clk``. In release-9 it is
+35.3 ps at SS and 30.8 ps at FF, within the limit at both
+corners, and each level's own port registers are within it at both
+corners (sign-off's clocks check). Flat timing was not run at TT. Over
+all 6,116 flops of the top, the ``clk`` insertion at SS is
+550.1 ps on average (531.8 to 582.1 ps) with 50.3 ps of skew,
+and over the slice's 1,799 flops 249.1 ps (229.6 to 272.6 ps) with
+42.9 ps of skew (release-9, ``scripts/measure_targets.tcl`` on the SPEF).
+The slice's views give 258.1 ps at SS from the ``clk`` pin to its
+flip-flops (``cr_slice_slow.insertion``). Sign-off limits the slew at
+every clock pin to 60 ps at TT, and both levels meet it (34.9 ps
+at the top, 47.1 ps in the slice).
 
 The plan holds the stage-2 registers under each slice and the slice
 registers that they launch into within 30 ps of each other, so that the
@@ -297,68 +294,37 @@ inputs and the hop's hold is closed in the stage-2 rows.
      - Slice capture registers, SS / FF (ps)
      - Pairs' skew, SS / FF (ps)
    * - ``u_slice0``
-     - 579.7 to 605.3 / 311.9 to 329.4
-     - 540.1 to 564.3 / 323.3 to 335.7
-     - -49.9 to -20.5 / 3.9 to 20.4
+     - 557.4 to 570.1 / 313.1 to 321.8
+     - 552.6 to 595.1 / 323.0 to 349.8
+     - -15.0 to 33.5 / 3.6 to 32.3
    * - ``u_slice1``
-     - 575.7 to 586.0 / 306.4 to 317.1
-     - 542.9 to 567.2 / 324.9 to 337.3
-     - -40.8 to -11.8 / 9.6 to 27.5
+     - 544.5 to 554.0 / 302.2 to 312.8
+     - 560.7 to 603.1 / 328.8 to 355.6
+     - 11.4 to 56.8 / 21.9 to 50.9
    * - ``u_slice2``
-     - 560.8 to 595.2 / 299.1 to 324.9
-     - 554.8 to 579.1 / 333.5 to 345.9
-     - -33.2 to 15.5 / 11.7 to 44.5
+     - 543.8 to 562.3 / 306.1 to 319.4
+     - 580.1 to 622.6 / 341.9 to 368.7
+     - 22.1 to 74.0 / 23.2 to 59.8
    * - ``u_slice3``
-     - 582.1 to 595.3 / 310.8 to 324.5
-     - 546.2 to 570.4 / 326.4 to 338.8
-     - -48.8 to -17.9 / 3.5 to 23.3
+     - 553.4 to 563.2 / 310.0 to 318.3
+     - 577.0 to 619.4 / 338.6 to 365.4
+     - 15.8 to 66.0 / 21.5 to 54.5
 
-All figures of this table are from ``make check-timing`` in ``release-6``
+All figures of this table are from ``make check-timing`` in ``release-9``
 on its sign-off netlists and parasitics, in func mode; mbist reads the
-same, and shift, which traces fewer pairs, the same ranges or narrower. A
-negative skew is a stage-2 register clocked after its capture register.
-The two balance buffers that the ECO put ahead of the top's register tree
-bring the port registers together at both corners, and leave the
-stage-2 registers after the capture registers at SS and before them at
-FF, since the slices' clock scales less between the corners than the
-top's (:doc:`implementation`, Top clock tree). The hops' hold at FF is
-+25.6 ps or more (+1.4 ps in release-5); the worst flat hold is +8.5 ps at
-SS (``u_ring_node/reg_addr[1]``) and +10.3 ps at FF. The top's ``ring_clk``
-registers are balanced to the slices' ring registers again on the routed
-parasitics (three buffers in the ECO), and flat hold is met on the ring
-paths.
-
-The two sides share only the ``clk`` port, and the top's register tree
-hangs below a chain of RVT BUFx12 loaded by 1.3 to 3.4 fF, which is 0.52
-times as slow at FF as at SS, while the slices' trees are 0.62 times
-(``whatif-lvt-1``). From 2af32e2 the top's ECO gives that chain and its
-balance buffers LVT cells (``TOP_ECO_CHAIN_CELL``); on release-6's routed
-top (``top-eco-lvt-1``, flat timing of the flow's extraction) three
-slices then meet the window at SS and FF in every mode, and ``u_slice2``
-misses it by eleven stage-2 registers on four leaves of another subtree:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 39 39
-
-   * - Hop into
-     - Pairs' skew, SS (ps)
-     - Pairs' skew, FF (ps)
-   * - ``u_slice0``
-     - -21.2 to 8.1
-     - 5.2 to 21.7
-   * - ``u_slice1``
-     - -12.2 to 16.8
-     - 10.9 to 28.8
-   * - ``u_slice2``
-     - -4.5 to 44.1
-     - 13.0 to 45.8
-   * - ``u_slice3``
-     - -20.2 to 10.7
-     - 4.8 to 24.6
-
-No release run has built the top with it yet; the hops' hold at FF there
-is +24.6 ps or more, the worst flat hold +7.7 ps at SS and +10.3 ps at FF.
+same, and shift, which traces 549 capture registers a slice (1,749 pairs), the same stage-2 ranges and the same or narrower skews. A negative skew is a stage-2 register clocked after its
+capture register. The top's ECO gives the chain above its register tree
+and its balance buffers LVT cells (``TOP_ECO_CHAIN_CELL``), since the
+slices' trees scale less between the corners than an RVT chain
+(``whatif-lvt-1``), and balances the register trees against the slices on
+the routed parasitics. The stage-2 registers of the four slices then
+arrive within a few ps of one another, and the window is set by each
+slice's own capture registers, which spread over 44.3 ps at SS
+(248.9 to 293.2 ps, ``slice_capture_clocks.tcl``). The hops' hold at FF is
++20.4 ps or more; the worst flat hold is +27.5 ps at SS and
++10.1 ps at FF. The top's ``ring_clk`` registers are balanced to
+the slices' ring registers on the routed parasitics too, and flat hold is
+met on the ring paths.
 
 Resets and modes
 ----------------
@@ -460,16 +426,16 @@ the two differ. The pad positions follow from the die size.
      - Run
    * - VDD
      - 40
-     - 14.355 + 50 i, i = 0 to 9
-     - 17.205 + 50 j, j = 0 to 3
+     - 14.247 + 50 i, i = 0 to 9
+     - 17.070 + 50 j, j = 0 to 3
      - 960
-     - ``top-clean-2``, ``release-2``, ``top-balance-1``
+     - ``release-9`` (the grid's feed points, ``signoff/cr_top.power_sources.toml``)
    * - VSS
      - 27
-     - 39.355 + 50 i, i = 0 to 8
-     - 42.205 + 50 j, j = 0 to 2
+     - 39.247 + 50 i, i = 0 to 8
+     - 42.070 + 50 j, j = 0 to 2
      - 648
-     - ``top-clean-2``, ``release-2``, ``top-balance-1``
+     - ``release-9`` (the grid's feed points, ``signoff/cr_top.power_sources.toml``)
 
 The static drop limit is 3% of the 0.7 V supply on each rail, counted from
 the feed points. It is shared as 0.5% inside a slice and 2.5% from the feed
@@ -486,14 +452,14 @@ network up to the pads is not part of it.
      - Run
    * - ``cr_slice``
      - 0.5%
-     - 0.31% (2.2 mV)
-     - 0.31% (2.2 mV)
-     - ``release-6``, sign-off ir check (release-5 the same; release-2: 0.31% and 0.32%)
+     - 0.31% (2.17 mV)
+     - 0.30% (2.13 mV)
+     - ``release-9``, sign-off ir check
    * - ``cr_top``
      - 2.5%
-     - 1.50% (10.5 mV, in ``u_slice1``)
-     - 1.48% (10.4 mV, in ``u_slice3``)
-     - ``release-6``, sign-off ir check (release-5 the same; release-2 and top-balance-1: 1.52% and 1.50%)
+     - 1.47% (10.3 mV, in ``u_slice1``)
+     - 1.42% (9.9 mV, in ``u_slice3``)
+     - ``release-9``, sign-off ir check
 
 Memory BIST
 -----------
@@ -525,7 +491,7 @@ mode. The results are cleared when a new run starts.
 The run takes 5,120 operation cycles and finishes within 5,200 ``clk`` cycles
 of the release, about 4.7 us at 1.1 GHz, against the 12,000 allowed. On the
 RTL the bench saw BIST_DONE at every node 5,382 cycles after the release,
-polling included (``mbist`` run, bench check of the ``release-2``
+polling included (``mbist`` run, bench check of the ``release-9``
 sign-off). Its ``mbist_fault`` run shows that a stuck bit sets exactly its
 macro's fail bit. ``make check-gate-mbist`` runs both on the flat routed
 netlist (the top's with the slice's in all four places) and reads each
@@ -562,11 +528,9 @@ budgets`_). The stream and column ports keep their functional budgets in
 shift mode. The scan shift simulation (``scripts/scan_shift_sim.sh``, which
 ``make signoff`` runs on the final databases) shifts a pattern through every
 chain of a routed netlist in Icarus and compares it at ``scan_out``. It
-passed on the top's 24 chains and the slice's 12 in ``release-2``,
-``top-balance-1``, ``release-3``, ``release-5`` and ``release-6``. ``make check-scan-flat``
-shifts all 72 chains of the flat netlist through the top's scan ports
-(13,845 flops, passed in ``top-balance-1``, ``release-3``, ``release-5``
-and ``release-6``).
+passed on the top's 24 chains and the slice's 12 in ``release-9``.
+``make check-scan-flat`` shifts all 72 chains of the flat netlist through
+the top's scan ports (13,845 flops; passed in ``release-9``, 133 s).
 
 Hand-off views
 --------------
@@ -639,6 +603,15 @@ slacks of the two differ more where the port budgets count: flat timing
 counts the slices' registers into their mean clock arrival and the model
 cannot.
 
+- On release-9's layouts (``make handoff`` and ``make handoff-check`` in
+  the run's folder): PASS; the LEF pins of both levels match their final DEFs (names,
+  layers, shapes, sides and order), every hop hold through the slice's
+  hand-off view lies within 0.2 ps of flat timing (none more than 0.2 ps
+  better), and the hop setups read 11.7 to 18.6 ps worse at SS and 6.8 to
+  10.3 ps worse at FF, from the slice's long input nets below. The check
+  read flat timing from a copy of the run's sign-off netlists and
+  parasitics, timed while the top's sign-off ran (the same files that the
+  run's own ``make check-timing`` timed).
 - With the views of cfaead4 (the tables and the capacitance ranges) on
   release-6's layouts (``views-tables-1``: the slice's hand-off views
   written again in top-views-1's hand-off folder and compared as ``make
@@ -670,16 +643,15 @@ three endpoints of the hop into ``u_slice3/bc_win_nxt[3]`` (flat timing:
 flow. Through release 1.3's flow views (derates only, no slews) the same
 top read setup +11.1 ps and hold +10.9 ps; release-5's views, without the
 derates, read hold +10.5 ps where flat timing read +1.4 ps on a hop. No
-release run has yet built the top on the new views.
+release-9's top is built and signed off on them (setup +6.6 ps at SS and hold +11.1 ps at FF through the flow's views).
 
 Sign-off status
 ---------------
 
-The current layouts are those of ``release-8``. The slice is signed off.
-The top's sign-off reads SIGNOFF OPEN on its size alone, so the design is
-not signed off. ``runs/README.rst`` records how the layouts were made: the
-slice's post-route ECO was run again after the release run, and the top was
-built on the slice views from before that step.
+The current layouts are those of ``release-9``, which ``make signoff``
+built from the RTL (``runs/README.rst``). The slice is signed off. The
+top's sign-off reads SIGNOFF OPEN on its size, and flat timing misses the
+broadcast hop window, so the design is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -690,27 +662,22 @@ built on the slice views from before that step.
      - Checks passed
      - Open
    * - ``cr_slice``
-     - ``release-8``
+     - ``release-9``
      - SIGNOFF PASS
      - 28
      - none
    * - ``cr_top``
-     - ``release-8``
+     - ``release-9``
      - SIGNOFF OPEN
-     - 27
+     - 28
      - ``cr_top:size``
 
 ``signoff/pending`` lists what main misses: the top's size
-(``cr_top:size``, 32,715 cells at synthesis in release-8 against at most
-21,000 for the planned 14,000) and the broadcast hop window of
-``make check-timing`` (pairs -21.5 to 71.2 ps apart at SS and 2.7 to
-58.4 ps at FF in release-8, against 30 ps). Release 1.3 (``release-6``)
-passed sign-off at both levels while the size check's setting was 28,000
-cells for the top.
-
-The figures below that name ``release-6`` are those of release 1.3's
-layouts and have not been measured again on release-8's, except where a
-row names release-8.
+(``cr_top:size``, 30,042 cells by the size check and 32,715 at
+synthesis in release-9, against at most 21,000 for the planned 14,000)
+and the broadcast hop window of ``make check-timing`` (pairs
+-15.0 to 74.0 ps apart at SS and 3.6 to 59.8 ps at FF in release-9,
+against 30 ps).
 
 Flat timing of both levels with the sign-off netlists and parasitics
 (``make check-timing``) covers the paths between the levels, which neither
@@ -725,22 +692,22 @@ sign-off run sees whole.
      - ``bc_*`` hops, setup at SS / hold at FF (ps)
      - Port registers' spread, SS / FF (ps)
    * - func
-     - +8.4 (``u_slice3``, into column 7's ``nxt_hit``)
-     - +8.5 (``u_ring_node/reg_addr[1]``) / +10.3 (``u_slice3``, column 3's ``stage_tag[2]``)
-     - +8.4 or more / +33.9, +38.3, +29.9 and +25.6 into ``u_slice0`` to ``u_slice3``
-     - 40.3 / 23.0 (limit 45.5)
+     - +6.6 (into ``u_bcast/u_launch/q[327]``, from ``u_lane_pack``)
+     - +27.5 / +10.1 (both ``u_slice0``, column 6's ``next_off[6]``, scan input)
+     - +40.6 or more / +30.9, +31.1, +23.7 and +20.4 into ``u_slice0`` to ``u_slice3``
+     - 35.3 / 30.8 (limit 45.5)
    * - mbist
-     - +8.4
-     - +8.5 / +10.3
+     - +6.6
+     - +27.5 / +10.1
      - as in func
-     - 40.3 / 23.0
+     - 35.3 / 30.8
    * - shift
-     - +74.4 (into ``u_slice3``'s ring-reset synchronizer)
-     - +8.5 / +10.4
+     - +34.5 (into ``u_slice3``'s ring-reset synchronizer)
+     - +31.0 / +10.6
      - hold as in func
      - not judged (limit 500)
 
-All figures in this table are from ``release-6``. Setup, hold and the port
+All figures in this table are from ``release-9``. Setup, hold and the port
 registers pass in every mode; the hop's clock skew (above) fails in every
 mode, so ``make check-timing`` fails.
 

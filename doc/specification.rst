@@ -647,10 +647,10 @@ the 36-lane window shifter), the broadcast registers 5,355 and the line buffer
 4,179. After the window shifter took copied select registers and the line
 buffer's port decision was prepared for both fetch outcomes, the top
 synthesized to 31,655 cells, with 9,409 in the lane packer (run top-place-3).
-The top misses its plan of 14,000 cells. It synthesized to 32,703 cells in
-release-6, above the 21,000 that sign-off's size check allows, and the router
-came to about 131,800 cells (4 x 24,765 + 32,703) against about 110,000
-planned. Meeting the plan would take a smaller lane packer and broadcast.
+The top misses its plan of 14,000 cells. In release-9 it synthesized to
+32,715 cells, and sign-off's size check counts 30,042 of them (buffers
+and ties aside) against the 21,000 that it allows; the router came to about
+131,500 cells (4 x 24,699 + 32,715) against about 110,000 planned. Meeting the plan would take a smaller lane packer and broadcast.
 Above 32 lanes the stream rate of one beat a
 cycle bounds dense staging, so 36 lanes stage contiguous rows as fast as 32 and
 take a row that straddles two beats in one window more often. The bench also
