@@ -16,16 +16,16 @@ cr_slice,timed_endpoints,13174
 cr_slice,wire_length_um,224501
 cr_top,bench_drain_bytes_per_cycle,64
 cr_top,bench_mbist_cycles,5382
-cr_top,cell_area_um2,5887.7
+cr_top,cell_area_um2,5875.49
 cr_top,core_area_um2,87772.2
 cr_top,die_area_um2,88109.9
 cr_top,excepted_endpoints,358
 cr_top,exceptions,26
-cr_top,hold_slack_ns,0.011154
+cr_top,hold_slack_ns,0.011057
 cr_top,max_delays_ns,0.909
 cr_top,period_ns,0.909
-cr_top,power_mw,335.227
-cr_top,setup_slack_ns,0.009819
+cr_top,power_mw,335.244
+cr_top,setup_slack_ns,0.006563
 cr_top,synth_cells,32715
 cr_top,timed_endpoints,45982
-cr_top,wire_length_um,515651
+cr_top,wire_length_um,514927
